@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it, working concrete cases through it. A second
+round of cases on the plan followed. Each finding below held for the plan as
+it then stood. The fix is in the specification (doc/specification.rst) or the
+interface description (doc/interface.rst), and the bench run named covers it.
+Bench runs are selected by the plusargs listed in design.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With credits returned only per beat received, a step of 12 tiles fills
+       all eight buffers, the fabric ends up holding no credit, and when a
+       buffer frees no beat is in flight to trigger one. The fill deadlocks for
+       steps over 1,024 tokens.
+     - serious
+     - The engine counts the credits the fabric holds and the free slots not
+       yet promised, and returns a credit in every cycle in which the first is
+       below 16 and the second above 0.
+     - ``+test=long_step``: 12 tiles at full fill rate, fill stalls bounded
+   * - R2
+     - Outlier lists stored as two words per token with 48 bits used need
+       10.67 writes per 512-bit beat. Beats eight apart overwrite the staging
+       register and silently lose entries.
+     - serious
+     - The packed stream is stored as it arrives, eight words per beat, and
+       the tile format keeps beats of one side kind at least eight apart.
+     - ``+test=outliers``: four outliers on every token, every result checked
+       bit for bit
+   * - R3
+     - The kit's models of fakeram_256x128 and fakeram_256x64 OR each write
+       into the old word, so a rewritten buffer reads wrong codes and a
+       running output reads as infinity.
+     - serious
+     - Overwrite models of all four macros are used in every simulation and
+       as the sign-off model.
+     - ``+test=back_to_back``: two steps of over eight tiles each
+   * - R4
+     - A broadcast command bus with no partition index cannot give one
+       partition its own token count or combine factor, so 600-token steps
+       are wrong.
+     - serious
+     - The top drives each partition's ``cmd_*`` from registers of its own.
+     - ``+test=lengths``: 1, 600 and 1,100 tokens
+   * - R5
+     - Parking stopped the input registers and the clock-enable register
+       too, so commands, fill beats and a core reset were lost while parked.
+     - serious
+     - Input valid registers and the enable register stay on the free clock;
+       ``core_rst`` and every valid set the enable.
+     - ``+test=park``: park, wake by fill and by query, core reset while
+       parked
+   * - R6
+     - A registered ``query_ready`` stayed high for up to three cycles after a
+       core reset asserted, and the fabric counted beats that were dropped.
+     - serious
+     - The synchronizer output forces ``query_ready``, ``fill_credit`` and
+       ``result_valid`` low from the moment of assertion.
+     - ``+test=core_reset``: reset in mid-query, mid-fill and mid-result
+   * - R7
+     - A two-flop synchronizer on ``ahb_hresetn`` lost the first write after
+       reset.
+     - serious
+     - ``ahb_hresetn`` is used directly as a synchronous reset.
+     - ``+test=ahb_reset``: access in the first cycle after release, reset in
+       mid-step
+   * - R8
+     - With only the fill, quantizer and combine pipelines gated, about 1,840
+       top flops toggled while parked, near 30% of full-load power.
+     - serious
+     - The query, command and partial-result stations are gated by their
+       valids as well.
+     - Idle and full-load power at TT from the workload's parked and
+       sustained windows
+   * - R9
+     - A ``LANES`` value between 64 and 128 costs area for no speed, and the
+       2,048-cycle goal cannot hold at 64 lanes.
+     - minor
+     - ``LANES`` is 64 or 128; the goal is stated per value as cycles between
+       pass starts of a partition.
+     - ``+test=workload``: ``FIGURE tile_cycles``
+   * - R10
+     - The fill bound cannot cover the last word of a side beat, which a
+       single-port 64-bit macro writes seven cycles after the first.
+     - minor
+     - The bound counts to a beat's first word; the latency bench reports the
+       last word too.
+     - Latency bench
+   * - R11
+     - One source point per bump put the top's drop at about 2.2%, over a
+       2.0% share.
+     - minor
+     - The limit is split 0.7% in the partition and 2.3% at the top, and
+       each bump is modelled as the strap points under a 16 um pad.
+     - Sign-off drop check at each level and their sum
+   * - C1
+     - A step's length arrived apart from its query group, so a length
+       written during step n either stretched step n or was too late for
+       step n + 1, whose newest tokens were then ignored.
+     - serious
+     - ``STEP_LEN`` feeds a one-entry pending slot, which the fill tracker
+       takes at the step's first tile and keeps for the whole step; a write
+       while one is pending gets ERROR.
+     - ``+test=lengths``: back-to-back steps with the next length written
+       during the previous step
+   * - C2
+     - Whether the fabric pads the last round was unstated: a 640-token step
+       either hung waiting for three tiles or took the next step's tiles as
+       padding.
+     - serious
+     - A step sends exactly ``ceil(length / 128)`` tiles; partitions with no
+       tile in the last round run with a count of 0, and the next step starts
+       at partition 0.
+     - ``+test=lengths``
+   * - C3
+     - If the fabric's credit counter left reset after the engine's, it
+       missed some of the 16 initial credits and the link ran short of
+       credits until the next reset.
+     - serious
+     - The engine returns its first credit no earlier than 16 cycles after
+       ``core_rst_n`` is released, and the fabric's side must leave reset
+       within that time.
+     - ``+test=core_reset``: the fabric model releases its side 12 cycles
+       late
+   * - C4
+     - Results had no back-pressure path to the partitions: during a stall
+       the readout streamed on and overwrote results.
+     - serious
+     - A READ command reads one result beat, and is issued only against a
+       reserved entry of a four-entry result buffer.
+     - ``+test=backpressure``

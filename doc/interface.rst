@@ -1,0 +1,351 @@
+Berwick-ATTN interface
+======================
+
+The engine has three streams on ``core_clk`` (fill, query, results), an
+AHB-Lite subordinate on ``hclk`` and the scan ports. All ports are on the
+south edge of the die. The arithmetic that turns a query group and its KV
+tiles into a result group is in the specification (doc/specification.rst,
+"Berwick-ATTN specification").
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 740.7 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asynchronous assertion
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 2.0 ns
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - hclk
+     - AHB reset, active low, synchronous
+   * - ``fill_valid``
+     - in
+     - 1
+     - core_clk
+     - A fill beat is present
+   * - ``fill_last``
+     - in
+     - 1
+     - core_clk
+     - Beat 295 of a tile
+   * - ``fill_data``
+     - in
+     - 512
+     - core_clk
+     - Fill beat
+   * - ``fill_credit``
+     - out
+     - 1
+     - core_clk
+     - One credit for each cycle asserted
+   * - ``query_valid``
+     - in
+     - 1
+     - core_clk
+     - A query beat is present
+   * - ``query_last``
+     - in
+     - 1
+     - core_clk
+     - Beat 63 of the group
+   * - ``query_data``
+     - in
+     - 256
+     - core_clk
+     - Sixteen BF16 elements
+   * - ``query_ready``
+     - out
+     - 1
+     - core_clk
+     - The beat is taken in a cycle with ``query_valid``
+   * - ``result_valid``
+     - out
+     - 1
+     - core_clk
+     - A result beat is present
+   * - ``result_last``
+     - out
+     - 1
+     - core_clk
+     - Beat 63 of the group
+   * - ``result_data``
+     - out
+     - 256
+     - core_clk
+     - Sixteen BF16 elements
+   * - ``result_ready``
+     - in
+     - 1
+     - core_clk
+     - The beat is taken in a cycle with ``result_valid``
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite subordinate inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - hclk
+     - AHB-Lite subordinate outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan enable, and test enable of every clock gate
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - 20
+     -
+     - Chains 0 to 15 in the partitions, 16 to 19 at the top (19 on
+       ``hclk``)
+
+The core-clock ports are timed from the mean clock arrival at their
+registers: 300 ps of input delay and 335 ps of output delay. The AHB ports
+take 0.9 ns each way.
+
+Step sequence
+-------------
+
+Software writes the step's length to ``STEP_LEN``. The fabric sends the query
+group on the query port and the step's tiles on the fill port, exactly
+``ceil(length / 128)`` tiles; a step sends no padding tiles. The engine starts
+the step when the group has been quantized and the step's tiles for the first
+round have arrived, and sends 64 result beats at its end. Steps follow each
+other in order: the n-th length written, the n-th query group and the n-th
+result group belong to step n.
+
+Each step uses its own length. ``STEP_LEN`` feeds a one-entry pending slot
+(``STATUS.LEN_PENDING``). The fill tracker takes the pending length when it
+begins to return credits for the step's first tile, and keeps it until the
+step's last tile has been promised; the sequencer then takes the tile counts
+from the fill tracker. Software can therefore write the length of step n + 1
+as soon as ``LEN_PENDING`` reads 0, which is early in the fill of step n. A
+write to ``STEP_LEN`` while ``LEN_PENDING`` is 1, a write of 0, or a write
+while the core is in reset gets an ERROR response and is not taken.
+
+Fill
+----
+
+Flow control uses credits. Each credit is one beat that the engine can store
+at full rate. The fabric starts with none and may hold at most 16. It sends a
+beat (``fill_valid`` high for one cycle) only while it holds a credit and uses
+one credit for each beat. The engine keeps H, the number of credits the fabric
+holds (0 after reset, plus credits returned, less beats received), and F, the
+number of beat slots that are free and not yet promised. In every cycle in
+which H is below 16 and F is above 0, the engine asserts ``fill_credit`` for
+one cycle. After reset it returns the first 16 credits on 16 consecutive
+cycles, and a buffer released by a pass restarts the credits even when no beat
+is in flight.
+
+Slots are promised in tile order. The 296 slots of the next tile are added to
+F when its target buffer is free and the step's length is known. Tile j of a
+step goes to partition ``j mod 4``, and each partition alternates between its
+buffers A and B, starting with A after a core reset. A buffer is free when no
+unprocessed tile is in it and no pass reads it. The engine never returns a
+credit for a beat it could not store on arrival.
+
+A tile is 296 beats in eight segments of 37 beats. Segment g (0 to 7) carries
+tokens 16g to 16g + 15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position in the segment
+     - Beat
+   * - 0, 12, 24
+     - Outlier beats 3g, 3g + 1, 3g + 2
+   * - 6, 30
+     - Scale beats 2g, 2g + 1
+   * - 1 to 18 but 6 and 12
+     - Key rows of tokens 16g to 16g + 15, in order
+   * - 19 to 36 but 24 and 30
+     - Value rows of tokens 16g to 16g + 15, in order
+
+Beats of one side kind are therefore at least 8 beats apart (outlier beats 12
+or 13, scale beats 13 or 24), so each staging register has drained before the
+next beat of its kind arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat kind
+     - Layout
+   * - Key or value row
+     - Code of dimension d (4 bits, unsigned) in bits 4d + 3 to 4d
+   * - Outlier beat u
+     - Bits 512u + 511 to 512u of the tile's packed outlier stream, in which
+       token t's list occupies bits 96t + 95 to 96t. Entry i of a list is in
+       bits 24i + 23 to 24i of it: BF16 value in 15 to 0, channel in 22 to
+       16, valid in 23.
+   * - Scale beat s
+     - Records of tokens 8s to 8s + 7, record i in bits 64i + 63 to 64i: key
+       scale in 15 to 0, key zero point in 31 to 16, value scale in 47 to 32,
+       value zero point in 63 to 48, all BF16. Scales are positive.
+
+``fill_last`` must be high on beat 295 of each tile and low on every other
+beat. The engine counts beats itself, so a wrong ``fill_last`` changes no
+data; it increments ``ERRORS.FILL_LAST``.
+
+Query
+-----
+
+A group is 64 beats on ``query_valid`` and ``query_ready``. Beat b holds
+elements 16(b mod 8) to 16(b mod 8) + 15 of head b div 8, element i in bits
+16i + 15 to 16i. ``query_ready`` is high while the query buffer is free: from
+the end of the previous step's use of it (after its last round has taken the
+query words) until beat 63 is taken, and then low through quantization and
+the step. A ``query_last`` that is not on beat 63 changes no data and
+increments ``ERRORS.QUERY_LAST``; the engine counts beats itself.
+
+Results
+-------
+
+A result group is 64 beats on ``result_valid`` and ``result_ready``, beat b
+in the layout of query beat b, ``result_last`` on beat 63. ``result_valid``
+stays high with the same data until the beat is taken. The fabric may hold
+``result_ready`` low for any time. Result beats are read out of the
+partitions one at a time, each only against a free entry of the four-entry
+result buffer, so back-pressure stops the readout without loss. Passes of the
+next step do not start until the last result beat of the step has been read
+out of the partitions.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. Only 32-bit accesses
+(``ahb_hsize`` of 2) are taken; any other size gets an ERROR response.
+Addresses that the table does not list read as 0, and writes to them are
+ignored, with an OKAY response. Every transfer completes with no wait state,
+apart from the two cycles of an ERROR response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4257_4131
+     - Identification
+   * - 0x004
+     - ``STEP_LEN``
+     - RW
+     - 0
+     - [15:0] length of the next step in tokens; reads the last value taken
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] LEN_PENDING, [1] CORE_RESET (core domain in reset), [2] BUSY (a
+       step is in progress), [3] PARKED
+   * - 0x00C
+     - ``STEPS``
+     - RO
+     - 0
+     - Steps whose last result beat has been taken
+   * - 0x010
+     - ``BEATS``
+     - RO
+     - 0
+     - Fill beats received
+   * - 0x014
+     - ``ERRORS``
+     - RO
+     - 0
+     - [15:0] FILL_LAST, [31:16] QUERY_LAST: counts of misplaced
+       ``fill_last`` and ``query_last``, held at the maximum
+
+``STEP_LEN`` moves to ``core_clk`` by a four-phase request and acknowledge
+handshake. ``LEN_PENDING`` reads 1 from the write until the fill tracker has
+taken the length. ``BUSY``, ``PARKED``, ``STEPS``, ``BEATS`` and ``ERRORS``
+are a snapshot of core-side state that a second handshake refreshes about
+every 8 ``hclk`` cycles, so they lag the core by up to 12 ``hclk`` cycles.
+``STEPS``, ``BEATS`` and ``ERRORS`` are cleared by the core reset and wrap at
+2^32 (the error counts saturate).
+
+Parking
+-------
+
+When no step is in progress and the next step cannot start (no quantized
+query group, or no tile), the engine parks: the partitions' clocks and the
+top's gated groups stop, and only the sequencer, fill tracker, crossings and
+AHB logic run. ``STATUS.PARKED`` is then 1. A fill beat, a query beat or a
+new step wakes the engine with no loss; the first transfer after parking is
+taken as in normal operation.
+
+Resets
+------
+
+``core_rst_n`` resets everything on ``core_clk``. From the moment it asserts,
+``query_ready``, ``fill_credit`` and ``result_valid`` are low; a transfer in
+the cycle of assertion is void on both sides, because the fabric's side of
+the three links is reset by the same reset. The fabric's credit count then
+starts at zero. The engine returns its first credit no earlier than 16
+``core_clk`` cycles after ``core_rst_n`` is released, and then 16 credits on
+consecutive cycles; the fabric's side of the fill link must leave reset within
+those 16 cycles, or it misses credits that are never sent again. The step in progress, the pending length and the query group are
+lost. The AHB side sees ``STATUS.CORE_RESET`` at 1 from two ``hclk`` cycles
+after assertion until two after release, refuses ``STEP_LEN`` writes
+meanwhile, and drops a length that the core had not yet taken, so
+``LEN_PENDING`` reads 0.
+
+``ahb_hresetn`` resets the AHB subordinate and its side of the crossings
+only. The core finishes the step in progress, and a length that the core had
+already taken stays queued, so ``LEN_PENDING`` reads 1 until the fill tracker
+takes it. A length written but not yet taken by the core when the AHB reset
+asserts is lost. The first transfer after ``ahb_hresetn`` is released is taken
+normally.
+
+Conflicts
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Fill beats for a partition during a pass on that partition
+     - The fill writes only the buffer that no queued or running slot reads;
+       credits are returned only for such slots, so the order is free.
+   * - A query group while a step runs
+     - ``query_ready`` stays low until the step's last round has taken the
+       query words; the group then belongs to the next step.
+   * - A ``STEP_LEN`` write while a step uses its length
+     - The running step keeps the length it took; the write queues the next
+       step's length, or gets ERROR if one is already pending.
+   * - Results back-pressured
+     - The readout stops with at most four beats buffered; nothing is lost
+       and the next step waits.
+   * - A fill beat without a credit
+     - Outside the protocol; the beat is stored as counted and may overwrite
+       a buffer in use.
+   * - ``core_rst_n`` alone, in mid-traffic
+     - As in "Resets"; the first transfer after release is taken normally on
+       every link.
+   * - ``ahb_hresetn`` alone, in mid-step
+     - As in "Resets"; the step completes and its results are sent.

@@ -1,0 +1,491 @@
+Berwick-ATTN specification
+==========================
+
+Berwick-ATTN computes decode attention for one KV head group: eight query
+heads of 128 dimensions against a KV cache whose keys and values are 4-bit
+codes with a per-token scale and zero point. Up to four key channels per token
+are outliers, kept in BF16 with their channel index. The engine runs on
+``core_clk`` at 1.35 GHz (740.7 ps) in ASAP7 and is built as four identical
+hardened partitions (``attn_part``, instances ``u_part0`` to ``u_part3``)
+around a spine of top-level logic (``berwick_attn``). Its registers are on the
+500 MHz AHB clock ``hclk``.
+
+The ports, registers, transfer formats and the outcome of every conflict are
+given in the interface description (doc/interface.rst, "Berwick-ATTN
+interface"). This document gives the function, the bit-exact arithmetic, the
+schedule, the partition boundary and the physical plan. The reference model
+(model/attn_model_pkg.sv) implements the arithmetic below bit for bit.
+
+Operation
+---------
+
+A decode step needs a step length (1 to 65,535 tokens, written over AHB), a
+query group (64 beats of 16 BF16 elements) and the step's KV cache as
+``ceil(length / 128)`` tiles of 296 beats each. Tile j of a step goes to
+partition ``j mod 4``. Four consecutive tiles form a round, and each
+partition runs one pass per round over its tile. In the last round a
+partition without a tile runs a pass with a token count of zero, which
+changes nothing. A partition's tile holds ``min(128, length - 128 j)`` valid
+tokens.
+
+Each pass runs the eight heads over the partition's tile with online softmax,
+so that at the end of the step each partition holds, for every head, an
+unnormalized output of 128 FP32 values, a running maximum m and a running sum
+l. The combine unit then merges the four partial results into the step's
+output, 64 beats of 16 BF16 elements in the layout of the query.
+
+Number formats
+--------------
+
+BF16 and FP32 are the IEEE binary formats with 8 exponent bits. The
+arithmetic uses the following operations. Every FP32 result whose magnitude is
+below 2^-126 is replaced by a zero of the same sign (flush to zero), and BF16
+or FP32 inputs with a zero exponent field are taken as zero. Infinities and
+NaNs never arise from inputs inside the ranges given here, and inputs outside
+them give unspecified results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Definition
+   * - ``fadd(a, b)``, ``fsub(a, b)``
+     - Binary32 addition and subtraction, rounded to nearest even. An exact
+       zero sum is +0.
+   * - ``fmul(a, b)``
+     - Binary32 multiplication, rounded to nearest even.
+   * - ``frcp(a)``
+     - Binary32 division 1 / a, rounded to nearest even (a is at least 1).
+   * - ``i2f(n)``
+     - Signed integer to binary32, rounded to nearest even.
+   * - ``ldexp(x, k)``
+     - x times 2^k, exact (a change of the exponent field).
+   * - ``fmax(a, b)``
+     - b if b > a, else a.
+   * - ``bf16(x)``
+     - BF16 x widened to binary32 (exact).
+   * - ``rne16(x)``
+     - Binary32 x rounded to BF16, nearest even:
+       ``(u + 0x7FFF + ((u >> 16) & 1)) >> 16`` on the bit pattern u.
+
+Two conversions recur. ``zfix(z)`` takes a BF16 zero point to an unsigned
+12-bit count of 1/256 code steps: it is 0 for a negative z or a zero exponent
+field, otherwise ``round(|z| * 256)`` with halves rounded up, limited to
+4,095. With ``z = (128 + f) * 2^(e - 134)`` (f the 7 fraction bits, e the
+exponent field) that is ``(128 + f) << (e - 126)`` for e of 126 and above, and
+``((128 + f) + 2^(k - 1)) >> k`` with ``k = 126 - e`` below.
+
+``exp2fix(x)`` approximates 2^x for x <= 0 as an unsigned fixed-point number
+with 16 fraction bits (0 to 65,536):
+
+- ``N = min(2047, floor(-x * 64 + 1/2))``, computed exactly
+- ``exp2fix(x) = T[N mod 64] >> (N div 64)``
+- ``T[b] = floor(65536 * 2^(-b/64) + 1/2)`` for b = 0 to 63, so T[0] is
+  65,536 and T[63] is 33,124.
+
+The table has no ties, so every floating-point evaluation of the formula gives
+the same integers.
+
+Query quantization
+------------------
+
+Query beat b holds elements 16(b mod 8) to 16(b mod 8) + 15 of head b div 8,
+element i in bits 16i + 15 to 16i. Each head is quantized to INT8 with a
+power-of-two scale, so that rescaling is exact:
+
+- ``Eq`` is the largest exponent field over the head's 128 elements.
+- For an element with sign s, exponent field e and fraction f: if e is 0 the
+  code is 0; otherwise ``k = Eq - e + 1``, ``c = ((128 + f) + 2^(k - 1)) >> k``
+  (0 when k exceeds 9), ``c = min(c, 127)``, and the code is c or -c by s.
+- ``Q`` is the sum of the head's 128 codes (signed, 15 bits).
+- The head's query scale is ``2^(Eq - 133)``.
+
+Software folds the softmax temperature and log2(e) into the query, because the
+engine's softmax is in base 2: ``weight = 2^(score - max)``. For standard
+attention the query is multiplied by ``log2(e) / sqrt(128)`` before it is sent.
+
+Scores
+------
+
+For token t of a tile and head h (q the head's codes, k the token's key codes,
+sk and zk its key scale and zero point as BF16):
+
+- ``D = sum over d of q[d] * k[d]`` over all 128 dimensions.
+- For each outlier entry i of the token with its valid bit set (channel c,
+  value v): ``Dout += q[c] * k[c]``, ``Qout += q[c]``,
+  ``p_i = fmul(i2f(q[c]), bf16(v))``; an entry without the valid bit gives
+  ``p_i = +0`` and adds nothing. Entries naming one channel twice are each
+  applied.
+- ``P = fadd(fadd(p_0, p_1), fadd(p_2, p_3))``
+- ``A = 256 * (D - Dout) - zfix(zk) * (Q - Qout)`` (signed integer, 30 bits)
+- ``s = ldexp(fadd(fmul(bf16(sk), ldexp(i2f(A), -8)), P), Eq - 133)``
+
+The key code stored at an outlier channel is thereby removed from the score
+and replaced by the BF16 value.
+
+Online softmax and value accumulation
+-------------------------------------
+
+Each partition keeps, for each head h, a flag ``valid[h]`` (cleared at the
+start of a step), a running maximum ``m[h]``, a running sum ``l[h]`` and the
+running output ``O[h][d]`` for d = 0 to 127.
+
+A tile with count n > 0 tokens is processed for head h as follows. Tokens at
+and above n are masked: they take no part in the maximum and have weight 0.
+
+1. ``mt = fmax`` over the scores of the n valid tokens, in token order from
+   token 0.
+2. ``mn = valid[h] ? fmax(m[h], mt) : mt``;
+   ``r = valid[h] ? ldexp(i2f(exp2fix(fsub(m[h], mn))), -16) : +0``.
+3. For each valid token t with value scale sv (exponent field ev, fraction
+   fv) and value zero point zv:
+
+   - ``pt = exp2fix(fsub(s_t, mn))``
+   - ``w = 0`` if ev is 0; else with ``sh = 15 + Gv - ev``,
+     ``w = (pt * (128 + fv) + 2^(sh - 1)) >> sh`` (0 when sh exceeds 40).
+     w lies in 0 to 510.
+   - ``S[d] += w * vcode[t][d]`` for every dimension,
+     ``Z += w * zfix(zv)``, ``Psum += pt``.
+
+   Gv is the largest exponent field of the value scales of all 128 tokens of
+   the tile as filled, masked tokens included.
+4. With ``A[d] = 256 * S[d] - Z`` (signed, 30 bits):
+   ``term[d] = ldexp(i2f(A[d]), Gv - 143)`` and
+   ``lterm = ldexp(i2f(Psum), -16)``.
+5. If ``valid[h]``: ``O[h][d] = fadd(fmul(O[h][d], r), term[d])`` and
+   ``l[h] = fadd(fmul(l[h], r), lterm)``. Otherwise ``O[h][d] = term[d]``
+   and ``l[h] = lterm``. Then ``m[h] = mn`` and ``valid[h] = 1``.
+
+A tile with count 0 changes nothing. With ``w`` defined this way, each token
+adds ``w * 2^(Gv - 135) * (vcode - zv)``, which approximates
+``2^(s - mn) * sv * (vcode - zv)``.
+
+Combine and output
+------------------
+
+At the end of the step, for each head h, over the partitions i whose
+``valid[h]`` is set (at least one is, because the length is at least 1):
+
+- ``M = fmax`` of their m, in partition order from the lowest.
+- ``e_i = ldexp(i2f(exp2fix(fsub(m_i, M))), -16)``
+- ``L = fadd(...fadd(fadd(+0, fmul(l_a, e_a)), fmul(l_b, e_b))...)`` over
+  those partitions in increasing order.
+- ``f_i = fmul(e_i, frcp(L))``
+- ``y_i[d] = fmul(O_i[d], f_i)`` for those partitions, and +0 for the others.
+- ``out[d] = rne16(fadd(fadd(fadd(y_0[d], y_1[d]), y_2[d]), y_3[d]))``
+
+Result beat b holds out[d] of head b div 8 for d = 16(b mod 8) to
+16(b mod 8) + 15, element i in bits 16i + 15 to 16i, as the query.
+
+Accuracy
+--------
+
+Against a float64 computation of the same attention (BF16 query before
+quantization, keys and values dequantized as ``sk * (k - zk)`` with the
+outlier channels replaced by their BF16 values, softmax in base 2), the
+engine's error comes from the 8-bit query codes, the 9-bit weights, the
+exp2 table (at most 0.55% per weight) and the FP32 rounding. The bench checks
+every output of its random steps against that reference within 2% of the
+largest output magnitude of the head, and against the bit-exact model with no
+difference.
+
+Pass schedule
+-------------
+
+A partition works in slots of ``SLOT = 256 * 128 / LANES`` cycles (256 at
+128 lanes). A slot may carry a QK part (the scores of one head over one tile)
+and a PV part (the weighted values of one head over one tile). At 128 lanes
+the QK part reads the key row of token t on cycle 2t of the slot and the PV
+part the value row of token t on cycle 2t + 1; at 64 lanes each row is
+processed in two halves (cycles 4t and 4t + 1 for the key, 4t + 2 and 4t + 3
+for the value). A pass over a tile is nine slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - QK part
+     - PV part
+   * - 0
+     - head 0
+     - (head 7 of the previous pass, if any)
+   * - 1 to 7
+     - head s
+     - head s - 1
+   * - 8
+     - (head 0 of the next pass, if any)
+     - head 7
+
+Slot 8 of one pass is slot 0 of the next, so in steady state a pass starts
+every eight slots: 2,048 cycles at 128 lanes and 4,096 at 64. The score of
+token t is written into entry t of the 128-entry score buffer by the QK part
+after the PV part of the same slot has read entry t, so one buffer serves both
+heads. The fold of step 5 for the PV part of a slot runs during the next slot
+and ends within it; the top sends an empty slot after the last PV part of a
+step, so that the fold has ended before the results are read out.
+
+The query codes reach the partition as four 256-bit words per head with the
+head's ``Eq`` and ``Q``. The partition keeps two heads, one per parity of the
+head number: the QK part of a slot reads the bank of its head, and the top
+writes the words of head h only while no slot that reads bank ``h mod 2``
+is queued or running.
+
+Fill
+----
+
+The tile format and the credit rule are in the interface description. A key
+or value beat writes one word into each of the four KV macros of the target
+buffer on one cycle. An outlier or scale beat is written as eight 64-bit
+words on eight consecutive cycles from a staging register, and the format
+places beats of one side kind at least eight beats apart. The fill writes only
+buffers that no queued or running slot reads.
+
+Latency
+-------
+
+Latency counts rising ``core_clk`` edges from the edge that stores the data
+at its source register (or samples it at the pin) to the edge that stores it
+at the destination, here at the SRAM or register named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers
+     - Latency
+     - Bound
+   * - Fill beat, pin to the first word written in the farthest SRAM
+     - pin register, station, partition input, decode, write stage, SRAM
+     - 5
+     - 5
+   * - Fill beat, pin to ``fill_credit`` out
+     - pin register, credit register
+     - 2
+     - 5
+   * - Query buffer output register to all four query registers
+     - buffer output, station, partition input, query register
+     - 3, same cycle
+     - 5
+   * - Partial result, partition output register to the combine input
+     - station, combine input
+     - 2
+     - 4
+
+The last word of a side beat is written seven cycles after its first (12
+edges from the pin), because eight 64-bit words go into one single-port
+macro. The fill bound counts to a beat's first word.
+
+Partition boundary
+------------------
+
+Every partition port is registered on both sides. The partition has no index
+pin: the top drives each partition's ``cmd_*`` port from registers of its own,
+so that the per-partition fields (token counts, buffers, combine factors)
+reach only that partition, while ``qry_*`` words and ``fill_*`` beats reach
+every partition and are qualified by per-partition valids. The four
+partitions receive every slot command on the same cycle, so they run in
+lockstep. ``prt_tick`` pulses at the end of each slot; the top counts slot
+credits with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst``
+     - in
+     - 1
+     - Synchronous reset, active high, from the top's reset pipeline
+   * - ``fill_valid``
+     - in
+     - 1
+     - Fill beat for this partition
+   * - ``fill_kind``
+     - in
+     - 2
+     - 0 key row, 1 value row, 2 outlier beat, 3 scale beat
+   * - ``fill_buf``
+     - in
+     - 1
+     - Target buffer (0 A, 1 B)
+   * - ``fill_index``
+     - in
+     - 7
+     - Token (key, value), outlier beat 0 to 23, scale beat 0 to 15
+   * - ``fill_data``
+     - in
+     - 512
+     - Beat
+   * - ``qry_valid``
+     - in
+     - 1
+     - Query word
+   * - ``qry_head``
+     - in
+     - 3
+     - Head of the word
+   * - ``qry_word``
+     - in
+     - 2
+     - Word within the head: codes of dimensions 32w to 32w + 31, code d in bits 8(d mod 32) + 7 to 8(d mod 32)
+   * - ``qry_data``
+     - in
+     - 256
+     - 32 INT8 codes
+   * - ``qry_exp``
+     - in
+     - 8
+     - Eq of the head, taken with word 0
+   * - ``qry_sum``
+     - in
+     - 15
+     - Q of the head, taken with word 0
+   * - ``cmd_valid``
+     - in
+     - 1
+     - Command
+   * - ``cmd_op``
+     - in
+     - 3
+     - 1 SLOT, 2 CLEAR, 3 STATS, 4 READ, 5 PARK
+   * - ``cmd_qk_en``, ``cmd_qk_buf``, ``cmd_qk_head[2:0]``, ``cmd_qk_count[7:0]``
+     - in
+     - 13
+     - SLOT: QK part (count 0 to 128)
+   * - ``cmd_pv_en``, ``cmd_pv_buf``, ``cmd_pv_head[2:0]``, ``cmd_pv_count[7:0]``
+     - in
+     - 13
+     - SLOT: PV part
+   * - ``cmd_index``
+     - in
+     - 6
+     - READ: result beat
+   * - ``cmd_factor``
+     - in
+     - 32
+     - READ: f_i of the beat's head (FP32)
+   * - ``prt_valid``
+     - out
+     - 1
+     - Partial beat
+   * - ``prt_data``
+     - out
+     - 128
+     - READ: four FP32 y_i values; STATS: m in bits 31 to 0, l in 63 to 32, valid in 64
+   * - ``prt_tick``
+     - out
+     - 1
+     - A slot ended
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - 9
+     - Scan
+
+Commands:
+
+- SLOT is queued (two entries) and runs for SLOT cycles once the slot before
+  it has ended, back to back. The top sends at most two SLOTs beyond the
+  last ``prt_tick`` it has seen. A part with a count of 0, or disabled, reads
+  no memory.
+- CLEAR clears ``valid[h]`` for all heads. The top sends it at the start of
+  each step, with no slot queued or running.
+- STATS returns eight partial beats, heads 0 to 7, on consecutive cycles.
+- READ b returns four partial beats on consecutive cycles: beat j holds
+  dimensions 16(b mod 8) + 4j to 16(b mod 8) + 4j + 3 of head b div 8 times
+  ``cmd_factor``, or +0 for a head whose ``valid`` is clear. The top sends
+  READs at least four cycles apart. STATS and READ reply within 16 cycles of
+  the command's arrival at the partition input register and are sent only
+  with no slot queued or running and no fold in progress.
+- PARK stops the partition's gated clock once no slot is queued or running
+  and no fold or reply is in progress. Any valid on ``fill_*``, ``qry_*`` or
+  ``cmd_*``, and ``core_rst``, starts it again; the input valid registers and
+  the enable register run on the free clock.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper, and read data is captured in a register on
+the cycle after the read, because the macros' read data is unknown while chip
+enable is low. The project's overwrite models of all four macros (tb/models)
+replace the kit's models, whose writes OR into the old word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Per partition
+     - Organization
+   * - KV codes
+     - fakeram_256x128
+     - 8
+     - Buffer A and B, four macros each; macro j holds dimensions 32j to
+       32j + 31, code d in bits 4(d mod 32) + 3 to 4(d mod 32). Word t holds
+       token t's key row, word 128 + t its value row.
+   * - Outlier lists
+     - fakeram_256x64
+     - 2
+     - One per buffer. Word 8u + i holds bits 64i + 63 to 64i of outlier beat
+       u (192 words). Token t's list starts at bit 96t of the packed stream,
+       in words ``floor(3t/2)`` and the next.
+   * - Scales
+     - fakeram7_128x64
+     - 2
+     - One per buffer; word t holds token t's record.
+   * - Running outputs
+     - fakeram_256x64
+     - 2
+     - Macro j, word 32h + k holds dimensions 4k + 2j (bits 31 to 0) and
+       4k + 2j + 1 of head h, so that one read of both macros gives four
+       consecutive dimensions.
+   * - Query buffer (top)
+     - fakeram7_64x256
+     - 1
+     - The group as received (word b is beat b), then in place the codes:
+       word 4h + w holds word w of head h.
+
+The running-output layout interleaves the two macros by pairs of dimensions
+rather than splitting them into halves, so that a READ's partial beat of four
+consecutive dimensions is one word of each macro.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (740.7 ps) runs everything but the AHB subordinate and its half
+of the crossings, which run on ``hclk`` (2.0 ns, asynchronous). In mode
+``shift`` every clock runs at 10 ns with ``scan_en`` at 1.
+
+``core_rst_n`` goes through a two-flop synchronizer with asynchronous
+assertion and synchronous release at the south end of the spine. The
+synchronized reset then travels through the same stations as the commands, so
+all four partitions leave reset on the same cycle and the top's port logic
+leaves reset last. The synchronizer's output forces ``query_ready``,
+``fill_credit`` and ``result_valid`` low from the moment ``core_rst_n``
+asserts. A second synchronizer of ``core_rst_n`` on ``hclk`` tells the AHB
+side that the core is in reset.
+
+``ahb_hresetn`` is a synchronous reset of the AHB logic, released
+synchronously by the AHB system and timed like the other AHB inputs.
+
+The partition's clock gate stops the partition while the engine is parked.
+Finer gates cover the query register, score buffer, lane sums and copy bank,
+and at the top the fill, query, command and partial-result stations, the
+quantizer and the combine unit. Every gate takes ``scan_en`` as its test
+enable.
+
+Test
+----
+
+Flip-flops are replaced by scan flops after the floorplan, and the chains are
+stitched by location after global placement: four chains per partition
+(``scan_in[3:0]`` to ``scan_out[3:0]``) and four at the top, chains 16 to 19 of
+``scan_in[19:0]``, with chain 19 on ``hclk``. Chains 0 to 15 are the
+partitions' (chain 4p + c is chain c of ``u_partp``). The reset synchronizers
+are left off the chains, and registers use synchronous resets, because the
+kit's scan flop has no asynchronous reset.
