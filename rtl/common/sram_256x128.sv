@@ -1,0 +1,33 @@
+module sram_256x128 (
+  input  logic clk,
+  input  logic ce,
+  input  logic we,
+  input  logic [7:0] addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  logic [127:0] macro_rdata;
+  logic         read_done;
+
+  fakeram_256x128 u_macro (
+    .rd_out  (macro_rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
+  // the macro output is unknown after a cycle without chip enable
+  always_ff @(posedge clk) begin
+    read_done <= ce & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule

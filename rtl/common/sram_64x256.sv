@@ -1,0 +1,33 @@
+module sram_64x256 (
+  input  logic clk,
+  input  logic ce,
+  input  logic we,
+  input  logic [5:0] addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  logic [255:0] macro_rdata;
+  logic         read_done;
+
+  fakeram7_64x256 u_macro (
+    .rd_out  (macro_rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
+  // the macro output is unknown after a cycle without chip enable
+  always_ff @(posedge clk) begin
+    read_done <= ce & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule
