@@ -192,6 +192,7 @@ module attn_part
   logic [6:0]   scale_read_address;
   logic [511:0] row;
   logic [255:0] half_row;
+  logic [511:0] key_row;
   logic [63:0]  outlier_data [2];
   logic [63:0]  scale_data [2];
 
@@ -238,6 +239,7 @@ module attn_part
     .scale_read_address    (scale_read_address),
     .row                   (row),
     .half_row              (half_row),
+    .key_row               (key_row),
     .outlier_data          (outlier_data),
     .scale_data            (scale_data)
   );
@@ -250,7 +252,13 @@ module attn_part
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [511:0] active_half;
+  token_tag_t   active_tag;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // The codes of a QK part are taken with its first token, as late as the array allows,
+  // because the gather of the previous part's last token still reads them. At 64 lanes
+  // the half codes are one register further on.
+  assign active_tag = (LANES == 128) ? qk_tag[2] : qk_tag[1];
 
   part_query_register #(
     .LANES (LANES)
@@ -263,8 +271,8 @@ module attn_part
     .qry_data       (qry_data_q),
     .qry_exp        (qry_exp_q),
     .qry_sum        (qry_sum_q),
-    .load_active      (qk_tag[1].valid && qk_tag[1].first),
-    .active_bank      (qk_tag[1].head[0]),
+    .load_active      (active_tag.valid && active_tag.first),
+    .active_bank      (active_tag.head[0]),
     .load_first_half  (qk_tag[2].valid),
     .load_second_half (qk_tag[3].valid),
     .active_codes     (codes),
@@ -355,7 +363,7 @@ module attn_part
   part_outlier_gather u_outlier_gather (
     .clk            (part_clk),
     .outlier_data   (outlier_data),
-    .row            (row),
+    .key_row        (key_row),
     .codes          (codes),
     .first_word_tag (qk_tag[2]),
     .gather_tag     (qk_tag[3]),

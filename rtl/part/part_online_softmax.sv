@@ -58,13 +58,13 @@ module part_online_softmax
   // QK: Eq and Q of the head, and the outlier terms, carried to where they are used
   logic [7:0]         exponent [1:DOT+10];
   logic [14:0]        code_sum [1:DOT];
-  logic signed [15:0] outlier_dot [6:DOT];
-  logic signed [9:0]  outlier_sum [6:DOT];
-  logic [31:0]        outlier_value [10:DOT+8];
+  logic signed [15:0] outlier_dot [7:DOT];
+  logic signed [9:0]  outlier_sum [7:DOT];
+  logic [31:0]        outlier_value [11:DOT+8];
 
-  assign outlier_dot[6] = dot_outlier;
-  assign outlier_sum[6] = sum_outlier;
-  assign outlier_value[10] = value_sum;
+  assign outlier_dot[7] = dot_outlier;
+  assign outlier_sum[7] = sum_outlier;
+  assign outlier_value[11] = value_sum;
 
   always_ff @(posedge clk) begin
     exponent[1] <= query_exponent[qk_tag[0].head[0]];
@@ -75,11 +75,11 @@ module part_online_softmax
     for (int s = 2; s <= DOT; s++) begin
       code_sum[s] <= code_sum[s-1];
     end
-    for (int s = 7; s <= DOT; s++) begin
+    for (int s = 8; s <= DOT; s++) begin
       outlier_dot[s] <= outlier_dot[s-1];
       outlier_sum[s] <= outlier_sum[s-1];
     end
-    for (int s = 11; s <= DOT + 8; s++) begin
+    for (int s = 12; s <= DOT + 8; s++) begin
       outlier_value[s] <= outlier_value[s-1];
     end
   end

@@ -3,7 +3,7 @@ module part_outlier_gather
 (
   input  logic               clk,
   input  logic [63:0]        outlier_data [2],
-  input  logic [511:0]       row,
+  input  logic [511:0]       key_row,
   input  logic [1023:0]      codes,
   /* verilator lint_off UNUSEDSIGNAL */
   input  token_tag_t         first_word_tag,
@@ -30,6 +30,19 @@ module part_outlier_gather
   assign second_word = outlier_data[gather_tag.buffer];
   assign list = gather_tag.token[0] ? {second_word, first_word[63:32]} : {second_word[31:0], first_word};
 
+  // entries of the list
+  logic       list_valid [4];
+  logic [6:0] list_channel [4];
+  logic [15:0] list_value [4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      list_valid[i] <= list[24*i+23];
+      list_channel[i] <= list[24*i+16 +: 7];
+      list_value[i] <= list[24*i +: 16];
+    end
+  end
+
   // gather the query and key codes at the listed channels
   logic              entry_valid [4];
   logic signed [7:0] entry_query [4];
@@ -38,12 +51,10 @@ module part_outlier_gather
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      logic [6:0] channel;
-      channel = list[24*i+16 +: 7];
-      entry_valid[i] <= list[24*i+23];
-      entry_query[i] <= codes[8*channel +: 8];
-      entry_key[i] <= row[4*channel +: 4];
-      entry_value[i] <= list[24*i +: 16];
+      entry_valid[i] <= list_valid[i];
+      entry_query[i] <= codes[8*list_channel[i] +: 8];
+      entry_key[i] <= key_row[4*list_channel[i] +: 4];
+      entry_value[i] <= list_value[i];
     end
   end
 

@@ -80,7 +80,7 @@ module part_output_fold
     logic [4:0] index;
   } fold_tag_t;
 
-  logic      rescale_subtract;
+  logic      rescale_multiply;
   logic      rescale_term;
   logic      rescale_float;
   logic      rescale_done;
@@ -96,10 +96,10 @@ module part_output_fold
   // stands in front of the adder
   always_ff @(posedge clk) begin
     if (rst) begin
-      rescale_subtract <= 1'b0;
+      rescale_multiply <= 1'b0;
       rescale_float <= 1'b0;
     end else begin
-      rescale_subtract <= copy && fold_enable;
+      rescale_multiply <= copy && fold_enable;
       rescale_float <= running && step == 7'd6;
     end
   end
@@ -127,7 +127,7 @@ module part_output_fold
   logic [3:0]  read_issue;
   logic [2:0]  read_head;
   logic [4:0]  read_word;
-  logic [5:0]  read_tag [6];
+  logic [1:0]  read_tag [6];
   logic [3:0]  stats_count;
 
   always_ff @(posedge clk) begin
@@ -165,7 +165,7 @@ module part_output_fold
         read_tag[i] <= '0;
       end
     end else begin
-      read_tag[0] <= {read_request, read_request_valid, 4'd0};
+      read_tag[0] <= {read_request, read_request_valid};
       for (int i = 1; i < 6; i++) begin
         read_tag[i] <= read_tag[i-1];
       end
@@ -256,7 +256,7 @@ module part_output_fold
   end
 
   always_comb begin
-    old_value[0] = (tag[2].sum || rescale_subtract) ? old_sum : output_rdata[0][31:0];
+    old_value[0] = (tag[2].sum || rescale_multiply) ? old_sum : output_rdata[0][31:0];
     old_value[1] = output_rdata[0][63:32];
     old_value[2] = output_rdata[1][31:0];
     old_value[3] = output_rdata[1][63:32];
@@ -271,7 +271,7 @@ module part_output_fold
       if (copy && fold_enable) begin
         multiplier <= 32'h3f80_0000;
       end else begin
-        multiplier <= read_tag[1][5] ? factor[1] : rescale;
+        multiplier <= read_tag[1][1] ? factor[1] : rescale;
       end
     end
 
@@ -364,18 +364,18 @@ module part_output_fold
     if (rst) begin
       prt_valid <= 1'b0;
     end else begin
-      prt_valid <= read_tag[5][5] || stats_count != 4'd0;
+      prt_valid <= read_tag[5][1] || stats_count != 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_tag[5][5]) begin
-      prt_data <= read_tag[5][4] ? {lane_product[3], lane_product[2], lane_product[1], lane_product[0]} : 128'd0;
+    if (read_tag[5][1]) begin
+      prt_data <= read_tag[5][0] ? {lane_product[3], lane_product[2], lane_product[1], lane_product[0]} : 128'd0;
     end else if (stats_count != 4'd0) begin
       prt_data <= {63'd0, head_valid[3'(4'd8 - stats_count)], head_sum[3'(4'd8 - stats_count)], head_max[3'(4'd8 - stats_count)]};
     end
   end
 
-  assign busy = running || (|read_issue) || stats_count != 4'd0 || prt_valid || read_tag[0][5] || read_tag[1][5] || read_tag[2][5] || read_tag[3][5] || read_tag[4][5] || read_tag[5][5];
+  assign busy = running || (|read_issue) || stats_count != 4'd0 || prt_valid || read_tag[0][1] || read_tag[1][1] || read_tag[2][1] || read_tag[3][1] || read_tag[4][1] || read_tag[5][1];
 
 endmodule

@@ -17,7 +17,9 @@ module part_value_accumulator
   input  token_tag_t         second_half_tag,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [8:0]         weight [WEIGHT_COPIES],
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]         weight_second [WEIGHT_COPIES],
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [11:0]        value_zero,
   input  logic [16:0]        probability,
   input  logic               copy,
@@ -31,41 +33,48 @@ module part_value_accumulator
   // one for each group of lanes
   localparam int GROUP = LANES / WEIGHT_COPIES;
 
-  logic [4*LANES-1:0] lane_codes;
   logic [12:0]        low [128];
   logic [13:0]        lane_low [LANES];
   logic               first_copy [WEIGHT_COPIES];
-  logic               second_first_copy [WEIGHT_COPIES];
-  logic               half_copy [WEIGHT_COPIES];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < WEIGHT_COPIES; c++) begin
       first_copy[c] <= first_half_tag_early.first;
-      second_first_copy[c] <= first_copy[c];
-      half_copy[c] <= (LANES == 64) && first_half_tag.valid;
     end
-  end
-
-  if (LANES == 128) begin : g_full
-    assign lane_codes = row;
-  end else begin : g_half
-    assign lane_codes = half_row;
   end
 
   // S[d] += w * vcode[d], starting afresh at token 0. The sum is split: the lane adds into
   // the low 13 bits, and the carry reaches the upper 7 bits on the next cycle, before the
   // next token of the same half.
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      logic        half;
-      logic        first;
-      logic [8:0]  lane_weight;
-      logic [12:0] previous;
-      half = half_copy[i / GROUP];
-      first = half ? second_first_copy[i / GROUP] : first_copy[i / GROUP];
-      lane_weight = half ? weight_second[i / GROUP] : weight[i / GROUP];
-      previous = half ? low[(i + LANES) % 128] : low[i];
-      lane_low[i] = {1'b0, first ? 13'd0 : previous} + 14'(lane_weight * lane_codes[4*i +: 4]);
+  if (LANES == 128) begin : g_full
+    always_comb begin
+      for (int i = 0; i < LANES; i++) begin
+        lane_low[i] = {1'b0, first_copy[i / GROUP] ? 13'd0 : low[i]} + 14'(weight[i / GROUP] * row[4*i +: 4]);
+      end
+    end
+  end else begin : g_half
+    logic second_first_copy [WEIGHT_COPIES];
+    logic half_copy [WEIGHT_COPIES];
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < WEIGHT_COPIES; c++) begin
+        second_first_copy[c] <= first_copy[c];
+        half_copy[c] <= first_half_tag.valid;
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < LANES; i++) begin
+        logic        half;
+        logic        first;
+        logic [8:0]  lane_weight;
+        logic [12:0] previous;
+        half = half_copy[i / GROUP];
+        first = half ? second_first_copy[i / GROUP] : first_copy[i / GROUP];
+        lane_weight = half ? weight_second[i / GROUP] : weight[i / GROUP];
+        previous = half ? low[(i + LANES) % 128] : low[i];
+        lane_low[i] = {1'b0, first ? 13'd0 : previous} + 14'(lane_weight * half_row[4*i +: 4]);
+      end
     end
   end
 

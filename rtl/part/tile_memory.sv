@@ -23,6 +23,7 @@ module tile_memory #(
 
   output logic [511:0] row,
   output logic [255:0] half_row,
+  output logic [511:0] key_row,
   output logic [63:0]  outlier_data [2],
   output logic [63:0]  scale_data [2]
 );
@@ -190,7 +191,7 @@ module tile_memory #(
     .rdata (scale_data[1])
   );
 
-  // row register: the row read three edges earlier, from the buffer that was read
+  // row registers: the row read three edges earlier, from the buffer that was read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] row_read;
   logic [3:0] row_buffer;
@@ -207,13 +208,26 @@ module tile_memory #(
     row_key <= {row_key[1:0], !kv_read_address[7]};
   end
 
-  // at 64 lanes the full row serves the outlier gather alone, so it takes key rows only
+  // key rows stay for the outlier gather, which looks at them a cycle after the array
   always_ff @(posedge clk) begin
-    if (row_read[2] && (LANES == 128 || row_key[2])) begin
+    if (row_read[2] && row_key[2]) begin
       for (int j = 0; j < 4; j++) begin
-        row[128*j +: 128] <= kv_rdata[row_buffer[2]][j];
+        key_row[128*j +: 128] <= kv_rdata[row_buffer[2]][j];
       end
     end
+  end
+
+  // every row for the 128 lanes
+  if (LANES == 128) begin : g_row
+    always_ff @(posedge clk) begin
+      if (row_read[2]) begin
+        for (int j = 0; j < 4; j++) begin
+          row[128*j +: 128] <= kv_rdata[row_buffer[2]][j];
+        end
+      end
+    end
+  end else begin : g_no_row
+    assign row = '0;
   end
 
   // half rows for 64 lanes: the lower half on the first cycle, the upper on the second,
