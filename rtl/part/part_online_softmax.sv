@@ -60,11 +60,11 @@ module part_online_softmax
   logic [14:0]        code_sum [1:DOT];
   logic signed [15:0] outlier_dot [7:DOT];
   logic signed [9:0]  outlier_sum [7:DOT];
-  logic [31:0]        outlier_value [11:DOT+8];
+  logic [31:0]        outlier_value [13:DOT+8];
 
   assign outlier_dot[7] = dot_outlier;
   assign outlier_sum[7] = sum_outlier;
-  assign outlier_value[11] = value_sum;
+  assign outlier_value[13] = value_sum;
 
   always_ff @(posedge clk) begin
     exponent[1] <= query_exponent[qk_tag[0].head[0]];
@@ -79,7 +79,7 @@ module part_online_softmax
       outlier_dot[s] <= outlier_dot[s-1];
       outlier_sum[s] <= outlier_sum[s-1];
     end
-    for (int s = 12; s <= DOT + 8; s++) begin
+    for (int s = 14; s <= DOT + 8; s++) begin
       outlier_value[s] <= outlier_value[s-1];
     end
   end

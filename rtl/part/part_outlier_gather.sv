@@ -114,11 +114,11 @@ module part_outlier_gather
     end
   end
 
-  // P = (p0 + p1) + (p2 + p3)
+  // P = (p0 + p1) + (p2 + p3), with adders of three stages, because P has time to spare
   logic [31:0] low_pair;
   logic [31:0] high_pair;
 
-  fp32_add u_low_pair (
+  part_fp32_add_three_stage u_low_pair (
     .clk      (clk),
     .a        (product[0]),
     .b        (product[1]),
@@ -126,7 +126,7 @@ module part_outlier_gather
     .y        (low_pair)
   );
 
-  fp32_add u_high_pair (
+  part_fp32_add_three_stage u_high_pair (
     .clk      (clk),
     .a        (product[2]),
     .b        (product[3]),
@@ -134,7 +134,7 @@ module part_outlier_gather
     .y        (high_pair)
   );
 
-  fp32_add u_pair_sum (
+  part_fp32_add_three_stage u_pair_sum (
     .clk      (clk),
     .a        (low_pair),
     .b        (high_pair),
