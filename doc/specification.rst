@@ -38,11 +38,13 @@ Number formats
 --------------
 
 BF16 and FP32 are the IEEE binary formats with 8 exponent bits. The
-arithmetic uses the following operations. Every FP32 result whose magnitude is
-below 2^-126 is replaced by a zero of the same sign (flush to zero), and BF16
+arithmetic uses the following operations. Each result is rounded as if the
+exponent range were unbounded, and a rounded FP32 result whose magnitude is
+below 2^-126 is then replaced by a zero of the same sign (flush to zero). BF16
 or FP32 inputs with a zero exponent field are taken as zero. Infinities and
-NaNs never arise from inputs inside the ranges given here, and inputs outside
-them give unspecified results.
+NaNs never arise from inputs inside the ranges given here; a result above the
+FP32 range becomes an infinity, and inputs outside the ranges give
+unspecified results.
 
 .. list-table::
    :header-rows: 1
@@ -79,9 +81,10 @@ exponent field) that is ``(128 + f) << (e - 126)`` for e of 126 and above, and
 with 16 fraction bits (0 to 65,536):
 
 - ``N = min(2047, floor(-x * 64 + 1/2))``, computed exactly
-- ``exp2fix(x) = T[N mod 64] >> (N div 64)``
+- ``exp2fix(x) = T[N mod 64] >> (N div 64)``, and T[0] for x above 0
+  (which the arithmetic never produces)
 - ``T[b] = floor(65536 * 2^(-b/64) + 1/2)`` for b = 0 to 63, so T[0] is
-  65,536 and T[63] is 33,124.
+  65,536 and T[63] is 33,125.
 
 The table has no ties, so every floating-point evaluation of the formula gives
 the same integers.
@@ -193,12 +196,17 @@ Pass schedule
 -------------
 
 A partition works in slots of ``SLOT = 256 * 128 / LANES`` cycles (256 at
-128 lanes). A slot may carry a QK part (the scores of one head over one tile)
-and a PV part (the weighted values of one head over one tile). At 128 lanes
-the QK part reads the key row of token t on cycle 2t of the slot and the PV
-part the value row of token t on cycle 2t + 1; at 64 lanes each row is
-processed in two halves (cycles 4t and 4t + 1 for the key, 4t + 2 and 4t + 3
-for the value). A pass over a tile is nine slots:
+128 lanes, 512 at 64). A slot may carry a QK part (the scores of one head over
+one tile) and a PV part (the weighted values of one head over one tile). At
+128 lanes the QK part reads the key row of token t on cycle 2t of the slot,
+and the PV part reads the value row of token t a fixed lag later, on an odd
+cycle, so that the two parts take turns on the KV macros. The lag lets the
+last scores and the tile maximum of the previous slot's QK part leave their
+pipeline before the PV part needs them. At 64 lanes a row is read once (the
+key on cycle 4t, the value on an even cycle a fixed lag after it) and its two
+halves are processed on the following cycles. Each part reads its own scale
+word, because the two parts of a slot can belong to different tiles. A pass
+over a tile is nine slots:
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +225,15 @@ for the value). A pass over a tile is nine slots:
      - head 7
 
 Slot 8 of one pass is slot 0 of the next, so in steady state a pass starts
-every eight slots: 2,048 cycles at 128 lanes and 4,096 at 64. The score of
-token t is written into entry t of the 128-entry score buffer by the QK part
-after the PV part of the same slot has read entry t, so one buffer serves both
-heads. The fold of step 5 for the PV part of a slot runs during the next slot
-and ends within it; the top sends an empty slot after the last PV part of a
-step, so that the fold has ended before the results are read out.
+every eight slots: 2,048 cycles at 128 lanes and 4,096 at 64. Slots start
+SLOT cycles apart when they are queued back to back, and ``prt_tick`` marks
+the end of a slot's PV part, after its last memory read. The score of token t
+is written into entry t of the 128-entry score buffer by the QK part after the
+PV part of the same slot has read entry t, so one buffer serves both heads.
+The fold of step 5 for the PV part of a slot starts a fixed time after that
+PV part ends, whatever its token count, and ends within the next slot; the top
+sends an empty slot after the last PV part of a step, so that the fold has
+ended before the results are read out.
 
 The query codes reach the partition as four 256-bit words per head with the
 head's ``Eq`` and ``Q``. The partition keeps two heads, one per parity of the
@@ -326,10 +337,10 @@ credits with it.
      - in
      - 1
      - Query word
-   * - ``qry_head``
+   * - ``qry_bank``
      - in
-     - 3
-     - Head of the word
+     - 1
+     - Bank of the word: the parity of its head
    * - ``qry_word``
      - in
      - 2
@@ -396,9 +407,10 @@ Commands:
 - CLEAR clears ``valid[h]`` for all heads. The top sends it at the start of
   each step, with no slot queued or running.
 - STATS returns eight partial beats, heads 0 to 7, on consecutive cycles.
+  The next STATS or READ follows at least eight cycles later.
 - READ b returns four partial beats on consecutive cycles: beat j holds
-  dimensions 16(b mod 8) + 4j to 16(b mod 8) + 4j + 3 of head b div 8 times
-  ``cmd_factor``, or +0 for a head whose ``valid`` is clear. The top sends
+  dimension 16(b mod 8) + 4j + i of head b div 8 times ``cmd_factor`` in
+  bits 32i + 31 to 32i (i = 0 to 3), or +0 for a head whose ``valid`` is clear. The top sends
   READs at least four cycles apart. STATS and READ reply within 16 cycles of
   the command's arrival at the partition input register and are sent only
   with no slot queued or running and no fold in progress.

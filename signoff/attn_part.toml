@@ -1,0 +1,77 @@
+include = "signoff/attn_part.limits.toml"
+design = "designs/attn_part.json"
+
+[files]
+synth = "build/flow/attn_part/synth/attn_part.v"
+def = "build/flow/attn_part/results/asap7/attn_part/base/6_final.def"
+gds = "build/flow/attn_part/results/asap7/attn_part/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_part.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_part.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# spine ports: one budget for all four placements
+[[timing.port]]
+name = ["fill_*", "qry_*", "cmd_*", "core_rst"]
+modes = ["func"]
+input_ns = [0.0, 0.296]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["prt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.296]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# chain ends in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.222]
+output_ns = [0.0, 0.222]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# overwrite models: the kit's models OR each write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
