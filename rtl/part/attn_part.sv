@@ -1,7 +1,7 @@
 module attn_part
   import attn_part_pkg::*;
 #(
-  parameter int LANES = 128
+  parameter int LANES = 64
 ) (
   input  logic         core_clk,
   input  logic         core_rst,
@@ -13,9 +13,7 @@ module attn_part
   input  logic [511:0] fill_data,
 
   input  logic         qry_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [2:0]   qry_head,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         qry_bank,
   input  logic [1:0]   qry_word,
   input  logic [255:0] qry_data,
   input  logic [7:0]   qry_exp,
@@ -46,9 +44,13 @@ module attn_part
 );
 
   localparam int QK_TAGS = QK_WRITE_STAGE + 1;
-  localparam int PV_TAGS = 10;
-  localparam int WINDOW_TAGS = 10;
-  localparam int COPY_TAG = (LANES == 128) ? 8 : 7;
+  localparam int PV_TAGS = PV_WEIGHT_STAGE + 2;
+  localparam int WINDOW_TAGS = PV_WEIGHT_STAGE + 2;
+  localparam int WEIGHT_COPIES = LANES / 4;
+
+  // The copy of the lane sums comes after the last carry of a PV part and no later than
+  // the first add of the next.
+  localparam int COPY_TAG = PV_WEIGHT_STAGE + 1;
 
   // scan chains are stitched in the layout
   assign scan_out = 4'd0;
@@ -130,7 +132,7 @@ module attn_part
   end
 
   always_ff @(posedge qry_clk) begin
-    qry_bank_q <= qry_head[0];
+    qry_bank_q <= qry_bank;
     qry_word_q <= qry_word;
     qry_data_q <= qry_data;
     qry_exp_q <= qry_exp;
@@ -190,8 +192,8 @@ module attn_part
   logic [7:0]   outlier_read_address;
   logic [1:0]   scale_read;
   logic [6:0]   scale_read_address;
-  logic [511:0] row;
-  logic [255:0] half_row;
+  logic [4*LANES-1:0] key_codes;
+  logic [4*LANES-1:0] value_codes;
   logic [511:0] key_row;
   logic [63:0]  outlier_data [2];
   logic [63:0]  scale_data [2];
@@ -237,8 +239,8 @@ module attn_part
     .outlier_read_address  (outlier_read_address),
     .scale_read            (scale_read),
     .scale_read_address    (scale_read_address),
-    .row                   (row),
-    .half_row              (half_row),
+    .key_codes             (key_codes),
+    .value_codes           (value_codes),
     .key_row               (key_row),
     .outlier_data          (outlier_data),
     .scale_data            (scale_data)
@@ -340,14 +342,11 @@ module attn_part
   logic signed [9:0]  sum_outlier;
   logic [31:0]        value_sum;
 
-  logic [4*LANES-1:0] key_codes;
   logic [8*LANES-1:0] query_codes;
 
   if (LANES == 128) begin : g_full_row
-    assign key_codes = row;
     assign query_codes = codes;
   end else begin : g_half_row
-    assign key_codes = half_row;
     assign query_codes = active_half;
   end
 
@@ -375,9 +374,8 @@ module attn_part
   // online softmax
   logic [31:0] head_max [8];
   logic [7:0]  head_valid;
-  logic [8:0]  weight [8];
-  logic [8:0]  weight_second [8];
-  logic [11:0] value_zero;
+  logic [8:0]  weight [WEIGHT_COPIES];
+  logic [20:0] zero_term;
   logic [16:0] probability;
   logic [31:0] pv_max;
   logic        pv_head_valid;
@@ -385,9 +383,10 @@ module attn_part
   logic [7:0]  pv_value_scale_max;
 
   part_online_softmax #(
-    .LANES   (LANES),
-    .QK_TAGS (QK_TAGS),
-    .PV_TAGS (PV_TAGS)
+    .LANES         (LANES),
+    .QK_TAGS       (QK_TAGS),
+    .PV_TAGS       (PV_TAGS),
+    .WEIGHT_COPIES (WEIGHT_COPIES)
   ) u_online_softmax (
     .clk                (part_clk),
     .scan_en            (scan_en),
@@ -404,8 +403,7 @@ module attn_part
     .sum_outlier        (sum_outlier),
     .value_sum          (value_sum),
     .weight             (weight),
-    .weight_second      (weight_second),
-    .value_zero         (value_zero),
+    .zero_term          (zero_term),
     .probability        (probability),
     .pv_max             (pv_max),
     .pv_head_valid      (pv_head_valid),
@@ -419,18 +417,17 @@ module attn_part
   logic [23:0]        fold_probability;
 
   part_value_accumulator #(
-    .LANES (LANES)
+    .LANES         (LANES),
+    .WEIGHT_COPIES (WEIGHT_COPIES)
   ) u_value_accumulator (
     .clk              (part_clk),
     .scan_en          (scan_en),
-    .row              (row),
-    .half_row         (half_row),
-    .first_half_tag_early (pv_tag[7]),
-    .first_half_tag   (pv_tag[8]),
-    .second_half_tag  (pv_tag[9]),
+    .value_codes      (value_codes),
+    .weight_tag       (pv_tag[PV_WEIGHT_STAGE-1]),
+    .first_half_tag   (pv_tag[PV_WEIGHT_STAGE]),
+    .second_half_tag  (pv_tag[PV_WEIGHT_STAGE+1]),
     .weight           (weight),
-    .weight_second    (weight_second),
-    .value_zero       (value_zero),
+    .zero_term        (zero_term),
     .probability      (probability),
     .copy             (window_end[COPY_TAG] && window_fold),
     .fold_group       (fold_group),

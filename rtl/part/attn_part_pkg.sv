@@ -24,20 +24,29 @@ package attn_part_pkg;
   localparam int QK_DOT_STAGE = 7;
 
   // stage at which a score enters the score buffer; the running maximum follows one later
-  localparam int QK_WRITE_STAGE = QK_DOT_STAGE + 12;
+  localparam int QK_WRITE_STAGE = QK_DOT_STAGE + 13;
+
+  // stage at which a token's weight and value row reach the value lanes, counted from its
+  // score read
+  localparam int PV_WEIGHT_STAGE = 11;
+
+  // cycle of the token period on which value rows are read, clear of the key reads and, at
+  // 64 lanes, of the second half of the key row
+  function automatic int value_phase(int lanes);
+    return (lanes == 128) ? 1 : 2;
+  endfunction
 
   // The PV part of a slot starts this many cycles after its QK part. It must read score t
   // no later than the edge on which the QK part writes it, and it must find the running
   // maximum of the previous slot complete, which leaves the window [write + 1 - period,
-  // write - 1]. Within it, the lag puts value reads (read stage + 5) on the cycles of the
-  // token period that key reads leave free.
+  // write - 1]. Within it, the lag puts value reads on the cycles of the token period that
+  // key reads leave free. At 128 lanes the window holds one lag, so the two stages above
+  // must differ by an odd number, and at 64 lanes the window misses one phase of four.
   function automatic int pv_lag(int lanes);
-    int value_phase;
     int lag;
-    value_phase = (lanes == 128) ? 1 : 2;
     lag = QK_WRITE_STAGE - 1;
-    for (int i = 0; i < 4; i++) begin
-      if ((lag + 5 - value_phase) % token_period(lanes) != 0) begin
+    for (int i = 1; i < token_period(lanes); i++) begin
+      if ((lag + PV_WEIGHT_STAGE - 3 - value_phase(lanes)) % token_period(lanes) != 0) begin
         lag = lag - 1;
       end
     end

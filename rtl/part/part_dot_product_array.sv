@@ -1,5 +1,5 @@
 module part_dot_product_array #(
-  parameter int LANES = 128
+  parameter int LANES = 64
 ) (
   input  logic               clk,
   input  logic [4*LANES-1:0] key_codes,

@@ -1,10 +1,10 @@
 module part_online_softmax
   import attn_part_pkg::*;
 #(
-  parameter int LANES = 128,
+  parameter int LANES = 64,
   parameter int QK_TAGS = QK_WRITE_STAGE + 1,
-  parameter int PV_TAGS = 10,
-  parameter int WEIGHT_COPIES = 8
+  parameter int PV_TAGS = PV_WEIGHT_STAGE + 2,
+  parameter int WEIGHT_COPIES = LANES / 4
 ) (
   input  logic                     clk,
   input  logic                     scan_en,
@@ -26,8 +26,7 @@ module part_online_softmax
   input  logic [31:0]              value_sum,
 
   output logic [8:0]               weight [WEIGHT_COPIES],
-  output logic [8:0]               weight_second [WEIGHT_COPIES],
-  output logic [11:0]              value_zero,
+  output logic [20:0]              zero_term,
   output logic [16:0]              probability,
 
   output logic [31:0]              pv_max,
@@ -39,6 +38,10 @@ module part_online_softmax
   localparam int DOT = QK_DOT_STAGE;
   localparam int SCALE = (LANES == 128) ? 3 : 4;
   localparam int WRITE = QK_WRITE_STAGE;
+  localparam int WEIGHT = PV_WEIGHT_STAGE;
+
+  // PV stage at which pt is registered
+  localparam int POWER = WEIGHT - 5;
 
   // QK: key scale and zero point of the token
   logic [15:0] key_scale [SCALE:DOT+5];
@@ -56,7 +59,7 @@ module part_online_softmax
   end
 
   // QK: Eq and Q of the head, and the outlier terms, carried to where they are used
-  logic [7:0]         exponent [1:DOT+10];
+  logic [7:0]         exponent [1:DOT+11];
   logic [14:0]        code_sum [1:DOT];
   logic signed [15:0] outlier_dot [7:DOT];
   logic signed [9:0]  outlier_sum [7:DOT];
@@ -69,7 +72,7 @@ module part_online_softmax
   always_ff @(posedge clk) begin
     exponent[1] <= query_exponent[qk_tag[0].head[0]];
     code_sum[1] <= query_sum[qk_tag[0].head[0]];
-    for (int s = 2; s <= DOT + 10; s++) begin
+    for (int s = 2; s <= DOT + 11; s++) begin
       exponent[s] <= exponent[s-1];
     end
     for (int s = 2; s <= DOT; s++) begin
@@ -120,7 +123,7 @@ module part_online_softmax
     .y   (scaled_product)
   );
 
-  fp32_add u_outlier_add (
+  part_fp32_add_three_stage u_outlier_add (
     .clk      (clk),
     .a        (scaled_product),
     .b        (outlier_value[DOT+8]),
@@ -129,7 +132,7 @@ module part_online_softmax
   );
 
   always_ff @(posedge clk) begin
-    score <= scale_exponent(score_sum, $signed({2'b00, exponent[DOT+10]}) - 10'sd133);
+    score <= scale_exponent(score_sum, $signed({2'b00, exponent[DOT+11]}) - 10'sd133);
   end
 
   // score buffer, one clock gate per entry
@@ -214,8 +217,8 @@ module part_online_softmax
   // Gv is taken when the first token reaches the weight, so that the last tokens of the
   // previous PV part still see their own
   always_ff @(posedge clk) begin
-    if (pv_tag[5].valid && pv_tag[5].first) begin
-      pv_value_scale_max <= value_scale_max[pv_tag[5].buffer];
+    if (pv_tag[POWER].valid && pv_tag[POWER].first) begin
+      pv_value_scale_max <= value_scale_max[pv_tag[POWER].buffer];
     end
   end
 
@@ -223,7 +226,7 @@ module part_online_softmax
   logic [31:0] score_offset;
   logic [16:0] power;
 
-  fp32_add u_max_subtract (
+  part_fp32_add_three_stage u_max_subtract (
     .clk      (clk),
     .a        (read_score),
     .b        (pv_max),
@@ -237,49 +240,77 @@ module part_online_softmax
     .y   (power)
   );
 
-  // PV: value scale of the token
+  // PV: value scale of the token, read to arrive with pt
   logic [7:0]  value_exponent;
   logic [6:0]  value_fraction;
-  logic [11:0] value_zero_fixed [6:8];
-  logic [16:0] power_delayed [6:8];
+  logic [11:0] value_zero_fixed [POWER+1:WEIGHT];
+  logic [16:0] power_delayed [POWER+1:WEIGHT];
 
   always_ff @(posedge clk) begin
-    value_exponent <= scale_data[pv_tag[5].buffer][46:39];
-    value_fraction <= scale_data[pv_tag[5].buffer][38:32];
-    value_zero_fixed[6] <= zero_point_fixed(scale_data[pv_tag[5].buffer][63:48]);
-    value_zero_fixed[7] <= value_zero_fixed[6];
-    value_zero_fixed[8] <= value_zero_fixed[7];
-    power_delayed[6] <= power;
-    power_delayed[7] <= power_delayed[6];
-    power_delayed[8] <= power_delayed[7];
+    value_exponent <= scale_data[pv_tag[POWER].buffer][46:39];
+    value_fraction <= scale_data[pv_tag[POWER].buffer][38:32];
+    value_zero_fixed[POWER+1] <= zero_point_fixed(scale_data[pv_tag[POWER].buffer][63:48]);
+    power_delayed[POWER+1] <= power;
+    for (int s = POWER + 2; s <= WEIGHT; s++) begin
+      value_zero_fixed[s] <= value_zero_fixed[s-1];
+      power_delayed[s] <= power_delayed[s-1];
+    end
   end
 
-  assign value_zero = value_zero_fixed[8];
-  assign probability = power_delayed[8];
+  assign probability = power_delayed[WEIGHT];
 
-  // PV: w = (pt (128 + fv) + 2^(sh - 1)) >> sh with sh = 15 + Gv - ev
+  // PV: w = (pt (128 + fv) + 2^(sh - 1)) >> sh with sh = 15 + Gv - ev, over three stages:
+  // the product, the rounding bit added, the shift
   logic [24:0]       weight_product;
   logic signed [9:0] weight_shift;
   logic              weight_zero;
+  logic [25:0]       weight_biased;
+  logic [4:0]        weight_biased_shift;
+  logic              weight_none;
+  logic [8:0]        weight_rounded;
 
   always_ff @(posedge clk) begin
-    weight_product <= power_delayed[6] * {1'b1, value_fraction};
+    weight_product <= power_delayed[POWER+1] * {1'b1, value_fraction};
     weight_shift <= 10'sd15 + $signed({2'b00, pv_value_scale_max}) - $signed({2'b00, value_exponent});
     weight_zero <= value_exponent == 8'd0;
   end
 
-  // the weight goes to every lane, so it is held in several copies
   always_ff @(posedge clk) begin
-    logic [8:0] rounded;
-    rounded = 9'(({1'b0, weight_product} + (26'd1 << (weight_shift[4:0] - 5'd1))) >> weight_shift[4:0]);
-    for (int i = 0; i < WEIGHT_COPIES; i++) begin
-      if (weight_zero || weight_shift > 10'sd24 || weight_shift < 10'sd1) begin
-        weight[i] <= 9'd0;
-      end else begin
-        weight[i] <= rounded;
-      end
-      weight_second[i] <= weight[i];
+    weight_biased <= {1'b0, weight_product} + (26'd1 << (weight_shift[4:0] - 5'd1));
+    weight_biased_shift <= weight_shift[4:0];
+    weight_none <= weight_zero || weight_shift > 10'sd24 || weight_shift < 10'sd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (weight_none) begin
+      weight_rounded <= 9'd0;
+    end else begin
+      weight_rounded <= 9'(weight_biased >> weight_biased_shift);
     end
+  end
+
+  // The weight goes to every lane, so it is held in several copies, and one more for Z.
+  // They load once a token, so that at 64 lanes they also serve the second half row.
+  logic       weight_clk;
+  logic [8:0] zero_weight;
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (pv_tag[WEIGHT-1].valid),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    for (int i = 0; i < WEIGHT_COPIES; i++) begin
+      weight[i] <= weight_rounded;
+    end
+    zero_weight <= weight_rounded;
+  end
+
+  // PV: the token's term of Z, w * zfix(zv), one stage after the weight
+  always_ff @(posedge clk) begin
+    zero_term <= zero_weight * value_zero_fixed[WEIGHT];
   end
 
 endmodule

@@ -32,7 +32,7 @@ module part_output_fold
 );
 
   localparam int GROUP_START = 10;
-  localparam int LAST_STEP = GROUP_START + 64 + 9;
+  localparam int LAST_STEP = GROUP_START + 64 + 10;
 
   // head state
   logic [31:0] head_sum [8];
@@ -80,27 +80,28 @@ module part_output_fold
     logic [4:0] index;
   } fold_tag_t;
 
-  logic      rescale_multiply;
-  logic      rescale_term;
-  logic      rescale_float;
-  logic      rescale_done;
-  fold_tag_t issue;
-  fold_tag_t tag [9];
+  logic [3:0] old_sum_select;
+  logic       rescale_term;
+  logic       rescale_float;
+  logic       rescale_done;
+  fold_tag_t  issue;
+  fold_tag_t  tag [9];
   logic [6:0] group_step;
 
   assign group_step = step - 7'(GROUP_START);
-  assign rescale_done = running && step == 7'd9;
+  assign rescale_done = running && step == 7'd10;
   assign rescale_term = running && step == 7'd2;
 
   // r = fsub(m, mn) runs through lane 0 as fadd(fmul(m, 1.0), -mn), so that no select
-  // stands in front of the adder
+  // stands in front of the adder. Lane 0 multiplies m there, and l after the groups; its
+  // select comes in four copies, one for each byte of the operand.
   always_ff @(posedge clk) begin
     if (rst) begin
-      rescale_multiply <= 1'b0;
+      old_sum_select <= 4'd0;
       rescale_float <= 1'b0;
     end else begin
-      rescale_multiply <= copy && fold_enable;
-      rescale_float <= running && step == 7'd6;
+      old_sum_select <= {4{(copy && fold_enable) || tag[1].sum}};
+      rescale_float <= running && step == 7'd7;
     end
   end
 
@@ -229,7 +230,7 @@ module part_output_fold
   logic [31:0]        lane_product [4];
   logic [31:0]        lane_sum [4];
   logic [31:0]        term [4];
-  logic [31:0]        term_delayed [4][2];
+  logic [31:0]        term_delayed [4][3];
   logic [31:0]        old_value [4];
   logic [31:0]        factor [2];
 
@@ -256,7 +257,9 @@ module part_output_fold
   end
 
   always_comb begin
-    old_value[0] = (tag[2].sum || rescale_multiply) ? old_sum : output_rdata[0][31:0];
+    for (int k = 0; k < 4; k++) begin
+      old_value[0][8*k +: 8] = old_sum_select[k] ? old_sum[8*k +: 8] : output_rdata[0][8*k +: 8];
+    end
     old_value[1] = output_rdata[0][63:32];
     old_value[2] = output_rdata[1][31:0];
     old_value[3] = output_rdata[1][63:32];
@@ -297,14 +300,15 @@ module part_output_fold
       .y   (lane_float[i])
     );
 
+    // the held multiplier goes to the wide side of the partial products
     fp32_mul u_multiply (
       .clk (clk),
-      .a   (old_value[i]),
-      .b   (multiplier),
+      .a   (multiplier),
+      .b   (old_value[i]),
       .y   (lane_product[i])
     );
 
-    fp32_add u_add (
+    part_fp32_add_three_stage u_add (
       .clk      (clk),
       .a        (lane_product[i]),
       .b        (term[i]),
@@ -337,7 +341,14 @@ module part_output_fold
       end
       term_delayed[i][0] <= term[i];
       term_delayed[i][1] <= term_delayed[i][0];
-      result[i] <= fold_valid ? lane_sum[i] : term_delayed[i][1];
+      term_delayed[i][2] <= term_delayed[i][1];
+    end
+  end
+
+  // the new O, or the term alone while the head has no state
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      result[i] = fold_valid ? lane_sum[i] : term_delayed[i][2];
     end
   end
 
@@ -347,15 +358,15 @@ module part_output_fold
       head_valid <= 8'd0;
     end else if (clear) begin
       head_valid <= 8'd0;
-    end else if (tag[7].sum) begin
+    end else if (tag[8].sum) begin
       head_valid[fold_head] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag[7].sum) begin
+    if (tag[8].sum) begin
       head_max[fold_head] <= fold_new_max;
-      head_sum[fold_head] <= fold_valid ? lane_sum[0] : term_delayed[0][1];
+      head_sum[fold_head] <= result[0];
     end
   end
 

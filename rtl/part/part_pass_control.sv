@@ -1,10 +1,10 @@
 module part_pass_control
   import attn_part_pkg::*;
 #(
-  parameter int LANES = 128,
+  parameter int LANES = 64,
   parameter int QK_TAGS = QK_WRITE_STAGE + 1,
-  parameter int PV_TAGS = 10,
-  parameter int WINDOW_TAGS = 10
+  parameter int PV_TAGS = PV_WEIGHT_STAGE + 2,
+  parameter int WINDOW_TAGS = PV_WEIGHT_STAGE + 2
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -51,6 +51,14 @@ module part_pass_control
   localparam int CYCLE_BITS = $clog2(SLOT);
   localparam int SUB_BITS = $clog2(PERIOD);
   localparam int LAG = pv_lag(LANES);
+
+  // PV tags that issue the value row and value scale reads
+  localparam int VALUE_READ = PV_WEIGHT_STAGE - 4;
+  localparam int SCALE_READ = PV_WEIGHT_STAGE - 8;
+
+  if (LAG < QK_WRITE_STAGE + 1 - PERIOD || (LAG + PV_WEIGHT_STAGE - 3 - value_phase(LANES)) % PERIOD != 0) begin : g_lag_check
+    $error("no PV lag fits the QK write and PV weight stages");
+  end
 
   typedef struct packed {
     logic       qk_en;
@@ -276,15 +284,18 @@ module part_pass_control
     end
   end
 
+  // the tick comes after the part's last value read
   always_ff @(posedge clk) begin
     if (rst) begin
       tick <= 1'b0;
     end else begin
-      tick <= window_end[4];
+      tick <= window_end[VALUE_READ];
     end
   end
 
-  // memory reads: keys on the QK cycles, values and value scales on the PV cycles
+  // Memory reads: keys on the QK cycles, values and value scales on the PV cycles. The
+  // value scale is read four cycles ahead of the value row, an even distance, which keeps
+  // it off the QK part's scale reads.
   logic       qk_scale_issue;
   logic [6:0] qk_scale_token;
   logic       qk_scale_buffer;
@@ -306,13 +317,13 @@ module part_pass_control
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      kv_read[b] = (qk_issue && qk_part.buffer == 1'(b)) || (pv_tag[4].valid && pv_tag[4].buffer == 1'(b));
+      kv_read[b] = (qk_issue && qk_part.buffer == 1'(b)) || (pv_tag[VALUE_READ].valid && pv_tag[VALUE_READ].buffer == 1'(b));
       outlier_read[b] = (qk_issue && qk_part.buffer == 1'(b)) || (qk_tag[0].valid && qk_tag[0].buffer == 1'(b));
-      scale_read[b] = (qk_scale_issue && qk_scale_buffer == 1'(b)) || (pv_tag[2].valid && pv_tag[2].buffer == 1'(b));
+      scale_read[b] = (qk_scale_issue && qk_scale_buffer == 1'(b)) || (pv_tag[SCALE_READ].valid && pv_tag[SCALE_READ].buffer == 1'(b));
     end
-    kv_read_address = qk_issue ? {1'b0, qk_token} : {1'b1, pv_tag[4].token};
+    kv_read_address = qk_issue ? {1'b0, qk_token} : {1'b1, pv_tag[VALUE_READ].token};
     outlier_read_address = qk_issue ? outlier_word(qk_token) : outlier_word(qk_tag[0].token) + 8'd1;
-    scale_read_address = qk_scale_issue ? qk_scale_token : pv_tag[2].token;
+    scale_read_address = qk_scale_issue ? qk_scale_token : pv_tag[SCALE_READ].token;
   end
 
   // activity for parking

@@ -1,5 +1,5 @@
 module part_query_register #(
-  parameter int LANES = 128
+  parameter int LANES = 64
 ) (
   input  logic          clk,
   input  logic          scan_en,

@@ -1,26 +1,20 @@
 module part_value_accumulator
   import attn_part_pkg::*;
 #(
-  parameter int LANES = 128,
-  parameter int WEIGHT_COPIES = 8
+  parameter int LANES = 64,
+  parameter int WEIGHT_COPIES = LANES / 4
 ) (
   input  logic               clk,
   input  logic               scan_en,
 
+  input  logic [4*LANES-1:0] value_codes,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [511:0]       row,
-  input  logic [255:0]       half_row,
-  /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  token_tag_t         first_half_tag_early,
+  input  token_tag_t         weight_tag,
   input  token_tag_t         first_half_tag,
   input  token_tag_t         second_half_tag,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [8:0]         weight [WEIGHT_COPIES],
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]         weight_second [WEIGHT_COPIES],
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [11:0]        value_zero,
+  input  logic [20:0]        zero_term,
   input  logic [16:0]        probability,
   input  logic               copy,
 
@@ -30,78 +24,61 @@ module part_value_accumulator
 );
 
   // lanes of the current half row; the weight and the first-token flag come in copies,
-  // one for each group of lanes
+  // one for each group of lanes, and hold for the whole token
   localparam int GROUP = LANES / WEIGHT_COPIES;
 
-  logic [12:0]        low [128];
-  logic [13:0]        lane_low [LANES];
-  logic               first_copy [WEIGHT_COPIES];
+  logic        flag_clk;
+  logic        first_copy [WEIGHT_COPIES];
+  logic [12:0] operand [LANES];
+  logic [13:0] lane_low [LANES];
+  logic [12:0] low [128];
+  logic [6:0]  high [128];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (weight_tag.valid),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
     for (int c = 0; c < WEIGHT_COPIES; c++) begin
-      first_copy[c] <= first_half_tag_early.first;
+      first_copy[c] <= weight_tag.first;
     end
   end
 
   // S[d] += w * vcode[d], starting afresh at token 0. The sum is split: the lane adds into
   // the low 13 bits, and the carry reaches the upper 7 bits on the next cycle, before the
   // next token of the same half.
-  if (LANES == 128) begin : g_full
-    always_comb begin
-      for (int i = 0; i < LANES; i++) begin
-        lane_low[i] = {1'b0, first_copy[i / GROUP] ? 13'd0 : low[i]} + 14'(weight[i / GROUP] * row[4*i +: 4]);
-      end
-    end
-  end else begin : g_half
-    logic second_first_copy [WEIGHT_COPIES];
-    logic half_copy [WEIGHT_COPIES];
-
-    always_ff @(posedge clk) begin
-      for (int c = 0; c < WEIGHT_COPIES; c++) begin
-        second_first_copy[c] <= first_copy[c];
-        half_copy[c] <= first_half_tag.valid;
-      end
-    end
-
-    always_comb begin
-      for (int i = 0; i < LANES; i++) begin
-        logic        half;
-        logic        first;
-        logic [8:0]  lane_weight;
-        logic [12:0] previous;
-        half = half_copy[i / GROUP];
-        first = half ? second_first_copy[i / GROUP] : first_copy[i / GROUP];
-        lane_weight = half ? weight_second[i / GROUP] : weight[i / GROUP];
-        previous = half ? low[(i + LANES) % 128] : low[i];
-        lane_low[i] = {1'b0, first ? 13'd0 : previous} + 14'(lane_weight * half_row[4*i +: 4]);
-      end
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_low[i] = {1'b0, first_copy[i / GROUP] ? 13'd0 : operand[i]} + 14'(weight[i / GROUP] * value_codes[4*i +: 4]);
     end
   end
 
-  logic [6:0]  high [128];
-  logic        carry [128];
-  logic        unabsorbed [128];
-  logic [19:0] sums [128];
+  // carries and upper bits, one set for each half
+  logic add [2];
 
-  for (genvar h = 0; h < 128 / LANES; h++) begin : g_sum_half
-    logic low_clk;
+  assign add[0] = first_half_tag.valid;
+  assign add[1] = second_half_tag.valid;
+
+  for (genvar h = 0; h < 128 / LANES; h++) begin : g_upper
+    logic carry_clk;
     logic high_clk;
-    logic add;
     logic add_first;
     logic carry_pending;
 
-    assign add = (h == 0) ? first_half_tag.valid : second_half_tag.valid;
-    assign add_first = add && ((h == 0) ? first_half_tag.first : second_half_tag.first);
+    assign add_first = add[h] && ((h == 0) ? first_half_tag.first : second_half_tag.first);
 
     always_ff @(posedge clk) begin
-      carry_pending <= add;
+      carry_pending <= add[h];
     end
 
-    clock_gate u_low_gate (
+    clock_gate u_carry_gate (
       .clk         (clk),
-      .enable      (add),
+      .enable      (add[h]),
       .test_enable (scan_en),
-      .gated_clk   (low_clk)
+      .gated_clk   (carry_clk)
     );
 
     clock_gate u_high_gate (
@@ -112,12 +89,10 @@ module part_value_accumulator
     );
 
     for (genvar i = 0; i < LANES; i++) begin : g_lane
-      logic [12:0] lane_sum;
-      logic        lane_carry;
-      logic [6:0]  lane_high;
+      logic       lane_carry;
+      logic [6:0] lane_high;
 
-      always_ff @(posedge low_clk) begin
-        lane_sum <= lane_low[i][12:0];
+      always_ff @(posedge carry_clk) begin
         lane_carry <= lane_low[i][13];
       end
 
@@ -125,35 +100,87 @@ module part_value_accumulator
         lane_high <= add_first ? 7'd0 : lane_high + {6'd0, lane_carry};
       end
 
-      assign low[h * LANES + i] = lane_sum;
-      assign carry[h * LANES + i] = lane_carry;
       assign high[h * LANES + i] = lane_high;
-      assign unabsorbed[h * LANES + i] = carry_pending;
     end
   end
 
-  // a copy on the cycle after the last token takes the carry that is still on its way
-  always_comb begin
-    for (int d = 0; d < 128; d++) begin
-      sums[d] = {high[d] + {6'd0, carry[d] && unabsorbed[d]}, low[d]};
+  // low bits
+  if (LANES == 128) begin : g_full
+    logic low_clk;
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (add[0]),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    for (genvar i = 0; i < LANES; i++) begin : g_lane
+      logic [12:0] lane_sum;
+
+      always_ff @(posedge low_clk) begin
+        lane_sum <= lane_low[i][12:0];
+      end
+
+      assign operand[i] = lane_sum;
+      assign low[i] = lane_sum;
+    end
+  end else begin : g_half
+    logic low_clk;
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (add[0] || add[1]),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    // The two halves' low sums of a lane take turns in a pair of registers, so that the
+    // adder always reads the same one: each add writes its sum into the second and moves
+    // the second into the first. Between tokens the first holds dimension i and the
+    // second dimension i + 64.
+    for (genvar i = 0; i < LANES; i++) begin : g_lane
+      logic [12:0] lane_next;
+      logic [12:0] lane_other;
+
+      always_ff @(posedge low_clk) begin
+        lane_next <= lane_other;
+        lane_other <= lane_low[i][12:0];
+      end
+
+      assign operand[i] = lane_next;
+      assign low[i] = lane_next;
+      assign low[i + LANES] = lane_other;
     end
   end
 
-  // Z += w * zfix(zv) and Psum += pt, with the first half row
-  logic        token_clk;
-  logic [27:0] zero_sum;
+  // Psum += pt with the first half row, and Z += w * zfix(zv) a cycle later, from the
+  // registered product
+  logic        probability_clk;
+  logic        zero_clk;
   logic [23:0] probability_sum;
+  logic [27:0] zero_sum;
 
-  clock_gate u_token_gate (
+  clock_gate u_probability_gate (
     .clk         (clk),
     .enable      (first_half_tag.valid),
     .test_enable (scan_en),
-    .gated_clk   (token_clk)
+    .gated_clk   (probability_clk)
   );
 
-  always_ff @(posedge token_clk) begin
-    zero_sum <= (first_half_tag.first ? 28'd0 : zero_sum) + 28'(weight[0] * value_zero);
+  clock_gate u_zero_gate (
+    .clk         (clk),
+    .enable      (second_half_tag.valid),
+    .test_enable (scan_en),
+    .gated_clk   (zero_clk)
+  );
+
+  always_ff @(posedge probability_clk) begin
     probability_sum <= (first_half_tag.first ? 24'd0 : probability_sum) + 24'(probability);
+  end
+
+  always_ff @(posedge zero_clk) begin
+    zero_sum <= (second_half_tag.first ? 28'd0 : zero_sum) + 28'(zero_term);
   end
 
   // copy bank, folded during the next slot
@@ -170,7 +197,9 @@ module part_value_accumulator
   );
 
   always_ff @(posedge copy_clk) begin
-    copy_sums <= sums;
+    for (int d = 0; d < 128; d++) begin
+      copy_sums[d] <= {high[d], low[d]};
+    end
     copy_zero <= zero_sum;
     copy_probability <= probability_sum;
   end

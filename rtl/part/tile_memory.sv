@@ -1,5 +1,5 @@
 module tile_memory #(
-  parameter int LANES = 128
+  parameter int LANES = 64
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -21,8 +21,8 @@ module tile_memory #(
   input  logic [1:0]   scale_read,
   input  logic [6:0]   scale_read_address,
 
-  output logic [511:0] row,
-  output logic [255:0] half_row,
+  output logic [4*LANES-1:0] key_codes,
+  output logic [4*LANES-1:0] value_codes,
   output logic [511:0] key_row,
   output logic [63:0]  outlier_data [2],
   output logic [63:0]  scale_data [2]
@@ -191,21 +191,22 @@ module tile_memory #(
     .rdata (scale_data[1])
   );
 
-  // row registers: the row read three edges earlier, from the buffer that was read
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] row_read;
-  logic [3:0] row_buffer;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0] row_key;
+  // row registers: the row read three edges earlier, from the buffer that was read, and
+  // at 64 lanes its upper half one edge later
+  localparam int ROW_STAGES = (LANES == 128) ? 3 : 4;
+
+  logic [ROW_STAGES-1:0] row_read;
+  logic [ROW_STAGES-1:0] row_buffer;
+  logic [ROW_STAGES-1:0] row_key;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      row_read <= 4'd0;
+      row_read <= '0;
     end else begin
-      row_read <= {row_read[2:0], kv_read[0] || kv_read[1]};
+      row_read <= {row_read[ROW_STAGES-2:0], kv_read[0] || kv_read[1]};
     end
-    row_buffer <= {row_buffer[2:0], kv_read[1]};
-    row_key <= {row_key[1:0], !kv_read_address[7]};
+    row_buffer <= {row_buffer[ROW_STAGES-2:0], kv_read[1]};
+    row_key <= {row_key[ROW_STAGES-2:0], !kv_read_address[7]};
   end
 
   // key rows stay for the outlier gather, which looks at them a cycle after the array
@@ -217,31 +218,33 @@ module tile_memory #(
     end
   end
 
-  // every row for the 128 lanes
+  // At 128 lanes the array reads the held key row. Value rows have a register of their
+  // own, so that neither array loads the other's row.
   if (LANES == 128) begin : g_row
+    assign key_codes = key_row;
+
     always_ff @(posedge clk) begin
-      if (row_read[2]) begin
+      if (row_read[2] && !row_key[2]) begin
         for (int j = 0; j < 4; j++) begin
-          row[128*j +: 128] <= kv_rdata[row_buffer[2]][j];
+          value_codes[128*j +: 128] <= kv_rdata[row_buffer[2]][j];
         end
       end
     end
-  end else begin : g_no_row
-    assign row = '0;
-  end
-
-  // half rows for 64 lanes: the lower half on the first cycle, the upper on the second,
-  // while the wrapper still holds the row
-  if (LANES == 64) begin : g_half_row
+  end else begin : g_half_row
+    // half rows for 64 lanes: the lower half on the first cycle, the upper on the second,
+    // while the wrapper still holds the row
     always_ff @(posedge clk) begin
-      if (row_read[2]) begin
-        half_row <= {kv_rdata[row_buffer[2]][1], kv_rdata[row_buffer[2]][0]};
-      end else if (row_read[3]) begin
-        half_row <= {kv_rdata[row_buffer[3]][3], kv_rdata[row_buffer[3]][2]};
+      if (row_read[2] && row_key[2]) begin
+        key_codes <= {kv_rdata[row_buffer[2]][1], kv_rdata[row_buffer[2]][0]};
+      end else if (row_read[3] && row_key[3]) begin
+        key_codes <= {kv_rdata[row_buffer[3]][3], kv_rdata[row_buffer[3]][2]};
+      end
+      if (row_read[2] && !row_key[2]) begin
+        value_codes <= {kv_rdata[row_buffer[2]][1], kv_rdata[row_buffer[2]][0]};
+      end else if (row_read[3] && !row_key[3]) begin
+        value_codes <= {kv_rdata[row_buffer[3]][3], kv_rdata[row_buffer[3]][2]};
       end
     end
-  end else begin : g_no_half_row
-    assign half_row = '0;
   end
 
 endmodule
