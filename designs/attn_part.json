@@ -4,6 +4,7 @@
     "rtl/part/attn_part_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/exp2_fixed.sv",
+    "rtl/common/fp32_add.sv",
     "rtl/common/fp32_from_int.sv",
     "rtl/common/fp32_mul.sv",
     "rtl/common/sram_128x64.sv",
@@ -12,7 +13,6 @@
     "rtl/part/attn_part.sv",
     "rtl/part/part_dot_product_array.sv",
     "rtl/part/part_fill_port.sv",
-    "rtl/part/part_fp32_add_three_stage.sv",
     "rtl/part/part_online_softmax.sv",
     "rtl/part/part_outlier_gather.sv",
     "rtl/part/part_output_fold.sv",
@@ -37,7 +37,6 @@
   "bench": {
     "top": "berwick_attn_tb",
     "files": [
-      "rtl/common/fp32_add.sv",
       "rtl/common/sram_64x256.sv",
       "rtl/top/ahb_registers.sv",
       "rtl/top/berwick_attn.sv",

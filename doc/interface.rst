@@ -215,8 +215,8 @@ elements 16(b mod 8) to 16(b mod 8) + 15 of head b div 8, element i in bits
 16i + 15 to 16i. ``query_ready`` is high while the query buffer is free: from
 the end of the previous step's use of it (after its last round has taken the
 query words) until beat 63 is taken, and then low through quantization and
-the step. A ``query_last`` that is not on beat 63 changes no data and
-increments ``ERRORS.QUERY_LAST``; the engine counts beats itself.
+the step. A ``query_last`` that is high on a beat other than 63, or low on
+beat 63, changes no data and increments ``ERRORS.QUERY_LAST``; the engine counts beats itself.
 
 Results
 -------
@@ -237,7 +237,10 @@ The registers are 32 bits wide at word addresses. Only 32-bit accesses
 (``ahb_hsize`` of 2) are taken; any other size gets an ERROR response.
 Addresses that the table does not list read as 0, and writes to them are
 ignored, with an OKAY response. Every transfer completes with no wait state,
-apart from the two cycles of an ERROR response.
+apart from the two cycles of an ERROR response and one wait state on a write
+to ``STEP_LEN``, in which the written value is checked. The check needs the
+write data, which arrives too late in the data phase for a response in the
+same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +284,9 @@ apart from the two cycles of an ERROR response.
        ``fill_last`` and ``query_last``, held at the maximum
 
 ``STEP_LEN`` moves to ``core_clk`` by a four-phase request and acknowledge
-handshake. ``LEN_PENDING`` reads 1 from the write until the fill tracker has
-taken the length. ``BUSY``, ``PARKED``, ``STEPS``, ``BEATS`` and ``ERRORS``
+handshake. ``LEN_PENDING`` reads 1 from the write until the handshake has
+completed after the fill tracker took the length, which is up to 6 ``hclk``
+cycles after the take. ``BUSY``, ``PARKED``, ``STEPS``, ``BEATS`` and ``ERRORS``
 are a snapshot of core-side state that a second handshake refreshes about
 every 8 ``hclk`` cycles, so they lag the core by up to 12 ``hclk`` cycles.
 ``STEPS``, ``BEATS`` and ``ERRORS`` are cleared by the core reset and wrap at
@@ -306,11 +310,12 @@ Resets
 the cycle of assertion is void on both sides, because the fabric's side of
 the three links is reset by the same reset. The fabric's credit count then
 starts at zero. The engine returns its first credit no earlier than 16
-``core_clk`` cycles after ``core_rst_n`` is released, and then 16 credits on
-consecutive cycles; the fabric's side of the fill link must leave reset within
+``core_clk`` cycles after ``core_rst_n`` is released, and only once a new
+step length is pending, because the reset dropped the old one; it then
+returns 16 credits on consecutive cycles; the fabric's side of the fill link must leave reset within
 those 16 cycles, or it misses credits that are never sent again. The step in progress, the pending length and the query group are
-lost. The AHB side sees ``STATUS.CORE_RESET`` at 1 from two ``hclk`` cycles
-after assertion until two after release, refuses ``STEP_LEN`` writes
+lost. The AHB side sees ``STATUS.CORE_RESET`` at 1 from the assertion until two
+``hclk`` cycles after release, refuses ``STEP_LEN`` writes
 meanwhile, and drops a length that the core had not yet taken, so
 ``LEN_PENDING`` reads 0.
 

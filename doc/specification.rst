@@ -407,6 +407,8 @@ Commands:
 - CLEAR clears ``valid[h]`` for all heads. The top sends it at the start of
   each step, with no slot queued or running.
 - STATS returns eight partial beats, heads 0 to 7, on consecutive cycles.
+  Every partition takes each command on the same cycle, so the four replies
+  reach the combine unit on the same cycle.
   The next STATS or READ follows at least eight cycles later.
 - READ b returns four partial beats on consecutive cycles: beat j holds
   dimension 16(b mod 8) + 4j + i of head b div 8 times ``cmd_factor`` in

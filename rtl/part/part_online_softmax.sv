@@ -123,7 +123,7 @@ module part_online_softmax
     .y   (scaled_product)
   );
 
-  part_fp32_add_three_stage u_outlier_add (
+  fp32_add u_outlier_add (
     .clk      (clk),
     .a        (scaled_product),
     .b        (outlier_value[DOT+8]),
@@ -226,7 +226,7 @@ module part_online_softmax
   logic [31:0] score_offset;
   logic [16:0] power;
 
-  part_fp32_add_three_stage u_max_subtract (
+  fp32_add u_max_subtract (
     .clk      (clk),
     .a        (read_score),
     .b        (pv_max),

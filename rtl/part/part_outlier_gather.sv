@@ -118,7 +118,7 @@ module part_outlier_gather
   logic [31:0] low_pair;
   logic [31:0] high_pair;
 
-  part_fp32_add_three_stage u_low_pair (
+  fp32_add u_low_pair (
     .clk      (clk),
     .a        (product[0]),
     .b        (product[1]),
@@ -126,7 +126,7 @@ module part_outlier_gather
     .y        (low_pair)
   );
 
-  part_fp32_add_three_stage u_high_pair (
+  fp32_add u_high_pair (
     .clk      (clk),
     .a        (product[2]),
     .b        (product[3]),
@@ -134,7 +134,7 @@ module part_outlier_gather
     .y        (high_pair)
   );
 
-  part_fp32_add_three_stage u_pair_sum (
+  fp32_add u_pair_sum (
     .clk      (clk),
     .a        (low_pair),
     .b        (high_pair),

@@ -308,7 +308,7 @@ module part_output_fold
       .y   (lane_product[i])
     );
 
-    part_fp32_add_three_stage u_add (
+    fp32_add u_add (
       .clk      (clk),
       .a        (lane_product[i]),
       .b        (term[i]),

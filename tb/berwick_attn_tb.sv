@@ -1,0 +1,1023 @@
+`timescale 1ns/1ps
+
+module berwick_attn_tb;
+  import attn_model_pkg::*;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] STEP_LEN = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] STEPS = 12'h00C;
+  localparam logic [11:0] BEATS = 12'h010;
+  localparam logic [11:0] ERRORS = 12'h014;
+
+  localparam logic [31:0] LEN_PENDING = 32'h1;
+  localparam logic [31:0] CORE_RESET = 32'h2;
+  localparam logic [31:0] BUSY = 32'h4;
+  localparam logic [31:0] PARKED = 32'h8;
+
+  localparam int FEW_OUTLIERS = 0;
+  localparam int ALL_OUTLIERS = 1;
+  localparam logic [23:0] SINK = {1'b1, 7'd127, 16'hC3C0};
+
+  // the partitions run 64 lanes, so a slot takes 512 cycles; a buffer comes free nine slots
+  // after its pass starts, which is at most nine slots less one round of fill after the stall
+  localparam int SLOT = 512;
+  localparam int STALL_LIMIT = 9*SLOT - 4*TILE_BEATS + 128;
+  localparam int SILENCE_LIMIT = 20*SLOT;
+
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ahb_hresetn = 1'b1;
+
+  logic fill_valid = 1'b0;
+  logic fill_last = 1'b0;
+  logic [511:0] fill_data = '0;
+  logic fill_credit;
+
+  logic query_valid = 1'b0;
+  logic query_last = 1'b0;
+  logic [255:0] query_data = '0;
+  logic query_ready;
+
+  logic result_valid;
+  logic result_last;
+  logic [255:0] result_data;
+  logic result_ready = 1'b0;
+
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = '0;
+  logic [2:0] ahb_hburst = '0;
+  logic [3:0] ahb_hprot = '0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  berwick_attn dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .hclk          (hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .fill_valid    (fill_valid),
+    .fill_last     (fill_last),
+    .fill_data     (fill_data),
+    .fill_credit   (fill_credit),
+    .query_valid   (query_valid),
+    .query_last    (query_last),
+    .query_data    (query_data),
+    .query_ready   (query_ready),
+    .result_valid  (result_valid),
+    .result_last   (result_last),
+    .result_data   (result_data),
+    .result_ready  (result_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run control
+
+  string test_name;
+  int unsigned seed;
+  real core_period;
+  longint cycle;
+  bit finished;
+
+  function automatic void fail(string reason);
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH FAIL %s (test %s, seed %0d, cycle %0d, %0.3f ns)", reason, test_name, seed, cycle, $realtime);
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.7407;
+    void'($urandom(seed));
+  end
+
+  // clocks
+
+  initial begin
+    #0.001;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #0.313;
+    forever begin
+      #1.0;
+      hclk = ~hclk;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // fill fabric
+
+  attn_tile fill_tiles [$];
+  int fill_beat;
+  int credits;
+  longint credits_returned;
+  longint beats_allowed;
+  longint beats_sent;
+  longint last_credit_cycle;
+  longint last_beat_cycle;
+  bit fill_pause;
+  int fill_gap_percent;
+  int fill_last_error_percent;
+  int fill_last_errors;
+  int stall_cycles;
+  int stall_limit;
+  int longest_stall;
+  int credit_run;
+  longint resume_cycles [$];
+  realtime resume_times [$];
+
+  always @(posedge core_clk) begin
+    bit misplaced;
+
+    if (core_rst_n) begin
+      if (fill_credit === 1'b1) begin
+        credits++;
+        credits_returned++;
+        if (credits > 16)
+          fail("fill_credit returned a 17th credit to the fabric");
+        if (credits_returned > beats_allowed)
+          fail($sformatf("fill_credit beyond the tiles of the lengths written (%0d credits, %0d beats)", credits_returned, beats_allowed));
+
+        // a credit after a quiet spell, with no beat in flight, starts at least 16 in a row
+        if (credits == 1 && cycle - last_credit_cycle > 8 && cycle - last_beat_cycle > 8) begin
+          if (stall_cycles >= 64 && credits_returned > 1) begin
+            resume_cycles.push_back(cycle);
+            resume_times.push_back($realtime);
+          end
+          credit_run = 15;
+        end else if (credit_run > 0) begin
+          credit_run--;
+        end
+        last_credit_cycle = cycle;
+        stall_cycles = 0;
+      end else begin
+        if (fill_credit !== 1'b0)
+          fail("fill_credit unknown");
+        if (credit_run > 0)
+          fail($sformatf("fill_credit stopped after %0d of the first 16 credits", 16 - credit_run));
+        if (credits == 0 && !fill_pause && fill_tiles.size() > 0 && beats_sent < beats_allowed) begin
+          stall_cycles++;
+          if (stall_cycles > longest_stall)
+            longest_stall = stall_cycles;
+          if (stall_limit > 0 && stall_cycles > stall_limit)
+            fail($sformatf("fill stalled for a credit longer than %0d cycles", stall_limit));
+        end
+      end
+
+      if (credits > 0 && fill_tiles.size() > 0 && !fill_pause && $urandom_range(99) >= fill_gap_percent) begin
+        fill_valid <= 1'b1;
+        fill_data <= fill_tiles[0].beat(fill_beat);
+        misplaced = $urandom_range(99) < fill_last_error_percent;
+        fill_last <= (fill_beat == TILE_BEATS - 1) ^ misplaced;
+        if (misplaced)
+          fill_last_errors++;
+        credits--;
+        beats_sent++;
+        last_beat_cycle = cycle;
+        fill_beat++;
+        if (fill_beat == TILE_BEATS) begin
+          fill_beat = 0;
+          void'(fill_tiles.pop_front());
+        end
+      end else begin
+        fill_valid <= 1'b0;
+        fill_last <= 1'b0;
+      end
+    end
+  end
+
+  // query fabric
+
+  attn_step query_steps [$];
+  int query_beat;
+  bit query_pause;
+  int query_gap_percent;
+  int query_last_errors;
+  int query_last_inject [$];
+  bit query_group_taken;
+  bit query_ready_seen;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (query_ready !== 1'b0 && query_ready !== 1'b1)
+        fail("query_ready unknown");
+      if (query_group_taken && query_ready)
+        fail("query_ready high in the cycle after beat 63 was taken");
+      if (query_ready_seen && !query_ready && !query_group_taken)
+        fail("query_ready fell before beat 63 was taken");
+      query_group_taken = 0;
+      if (query_ready)
+        query_ready_seen = 1;
+
+      if (query_valid && query_ready) begin
+        if (query_last != (query_beat == QUERY_BEATS - 1))
+          query_last_errors++;
+        query_beat++;
+        if (query_beat == QUERY_BEATS) begin
+          query_beat = 0;
+          void'(query_steps.pop_front());
+          query_group_taken = 1;
+          query_ready_seen = 0;
+        end
+      end
+
+      if (!query_valid || query_ready) begin
+        if (query_steps.size() > 0 && !query_pause && $urandom_range(99) >= query_gap_percent) begin
+          query_valid <= 1'b1;
+          query_data <= query_steps[0].query[query_beat];
+          query_last <= (query_beat == QUERY_BEATS - 1) ^ (query_last_inject.size() > 0 && query_last_inject[0] == query_beat);
+          if (query_last_inject.size() > 0 && query_last_inject[0] == query_beat)
+            void'(query_last_inject.pop_front());
+        end else begin
+          query_valid <= 1'b0;
+          query_last <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // result sink and scoreboard
+
+  attn_step result_steps [$];
+  int result_beat;
+  int ready_percent;
+  int hold_percent;
+  int hold_cycles;
+  bit result_block;
+  int steps_done;
+  bit result_stalled;
+  logic [255:0] stalled_data;
+  logic stalled_last;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (result_valid === 1'b1) begin
+        if (result_stalled && (result_data !== stalled_data || result_last !== stalled_last))
+          fail("result beat changed before it was taken");
+        if (result_ready) begin
+          if (result_steps.size() == 0)
+            fail("result beat with no step outstanding");
+          else if (result_data !== result_steps[0].result[result_beat])
+            fail($sformatf("result beat %0d of step %0d: got %h expected %h", result_beat, steps_done, result_data, result_steps[0].result[result_beat]));
+          else if (result_last !== (result_beat == QUERY_BEATS - 1))
+            fail($sformatf("result_last %b on beat %0d", result_last, result_beat));
+          result_beat++;
+          if (result_beat == QUERY_BEATS) begin
+            result_beat = 0;
+            void'(result_steps.pop_front());
+            steps_done++;
+          end
+          if ($urandom_range(99) < hold_percent)
+            hold_cycles = $urandom_range(300, 100);
+        end
+      end else begin
+        if (result_valid !== 1'b0)
+          fail("result_valid unknown");
+        if (result_stalled)
+          fail("result_valid fell before the beat was taken");
+      end
+      result_stalled = result_valid && !result_ready;
+      stalled_data = result_data;
+      stalled_last = result_last;
+    end
+
+    if (hold_cycles > 0) begin
+      hold_cycles--;
+      result_ready <= 1'b0;
+    end else begin
+      result_ready <= !result_block && $urandom_range(99) < ready_percent;
+    end
+  end
+
+  // core reset
+
+  always @(negedge core_rst_n) begin
+    #0.01;
+    if (fill_credit !== 1'b0 || query_ready !== 1'b0 || result_valid !== 1'b0)
+      fail($sformatf("port live in the cycle core_rst_n asserted: credit %b ready %b valid %b", fill_credit, query_ready, result_valid));
+  end
+
+  always @(negedge core_clk)
+    if (!core_rst_n && (fill_credit !== 1'b0 || query_ready !== 1'b0 || result_valid !== 1'b0))
+      fail($sformatf("port live during core reset: credit %b ready %b valid %b", fill_credit, query_ready, result_valid));
+
+  // a transfer in the cycle of assertion is void on both sides
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    fill_valid = 1'b0;
+    fill_last = 1'b0;
+    query_valid = 1'b0;
+    query_last = 1'b0;
+    fill_tiles.delete();
+    fill_beat = 0;
+    credits = 0;
+    credits_returned = 0;
+    beats_allowed = 0;
+    beats_sent = 0;
+    credit_run = 0;
+    stall_cycles = 0;
+    fill_last_errors = 0;
+    query_steps.delete();
+    query_beat = 0;
+    query_last_errors = 0;
+    query_last_inject.delete();
+    query_group_taken = 0;
+    query_ready_seen = 0;
+    result_steps.delete();
+    result_beat = 0;
+    result_stalled = 0;
+    steps_done = 0;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    #(core_period / 3.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  // the engine's ports come back within a few cycles of release
+  task automatic expect_query_ready(int limit);
+    for (int i = 0; i < limit && query_ready !== 1'b1; i++)
+      @(posedge core_clk);
+    if (query_ready !== 1'b1)
+      fail($sformatf("query_ready still low %0d cycles after core reset", limit));
+  endtask
+
+  // port silence
+
+  bit quiet;
+  longint last_activity;
+
+  always @(posedge core_clk) begin
+    if (fill_credit || fill_valid || (query_valid && query_ready) || result_valid)
+      last_activity <= cycle;
+    if (quiet && (fill_credit || result_valid))
+      fail("fill_credit or result_valid while parked");
+    if (quiet && query_ready !== 1'b1)
+      fail("query_ready low while parked with a free query buffer");
+    if (core_rst_n && !finished && (result_steps.size() > 0 || fill_tiles.size() > 0) && !fill_pause && !query_pause && !result_block
+        && hold_cycles == 0 && cycle - last_activity > SILENCE_LIMIT)
+      fail($sformatf("no progress on any port for %0d cycles", SILENCE_LIMIT));
+  end
+
+  // AHB-Lite manager and response checks
+
+  bit data_phase;
+  bit error_phase;
+  bit length_phase;
+  bit waited;
+
+  // a write to STEP_LEN takes exactly one wait state, in which its value is checked
+  always @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      data_phase = 0;
+      error_phase = 0;
+      length_phase = 0;
+      waited = 0;
+    end else begin
+      if (error_phase) begin
+        if (!(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1))
+          fail("ERROR response not held for its second cycle");
+        error_phase = 0;
+        data_phase = 0;
+      end else if (data_phase) begin
+        if (length_phase && !waited && !(ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0))
+          fail($sformatf("STEP_LEN write without its wait state: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+        if (length_phase && !waited)
+          waited = 1;
+        else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
+          data_phase = 0;
+        else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1)
+          error_phase = 1;
+        else
+          fail($sformatf("AHB wait state or bad response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      end else if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("AHB response with no transfer: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      end
+      if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
+        data_phase = 1;
+        length_phase = ahb_hwrite && ahb_haddr == STEP_LEN && ahb_hsize == 3'd2;
+        waited = 0;
+      end
+    end
+  end
+
+  // the manager drives 0.2 ns after the rising edge and samples at the falling edge
+  task automatic ahb_edge();
+    @(posedge hclk);
+    #0.2;
+  endtask
+
+  task automatic ahb_address(bit write, logic [11:0] address, logic [2:0] size);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+  endtask
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  task automatic ahb_expect_wait(string what);
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
+      fail($sformatf("%s: no wait state, hreadyout %b hresp %b", what, ahb_hreadyout, ahb_hresp));
+    @(posedge hclk);
+    #0.2;
+  endtask
+
+  task automatic ahb_expect_okay(string what, logic [31:0] rdata, logic [31:0] expected);
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("%s: hreadyout %b hresp %b", what, ahb_hreadyout, ahb_hresp));
+    if ((ahb_hrdata & rdata) !== expected)
+      fail($sformatf("%s: hrdata %h, expected %h", what, ahb_hrdata, expected));
+  endtask
+
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [2:0] size, logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    bit done;
+
+    ahb_edge();
+    ahb_address(write, address, size);
+    ahb_edge();
+    ahb_idle();
+    ahb_hwdata = write ? wdata : 32'd0;
+    error = 0;
+    do begin
+      @(negedge hclk);
+      error |= ahb_hresp;
+      done = ahb_hreadyout;
+      rdata = ahb_hrdata;
+      @(posedge hclk);
+    end while (!done);
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, bit expect_error, logic [2:0] size = 3'd2);
+    logic [31:0] unused;
+    bit error;
+
+    ahb_transfer(1, address, size, data, unused, error);
+    if (error != expect_error)
+      fail($sformatf("write %h to %h: %s response, expected %s", data, address, error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, input bit expect_error = 0, input logic [2:0] size = 3'd2);
+    bit error;
+
+    ahb_transfer(0, address, size, 32'd0, data, error);
+    if (error != expect_error)
+      fail($sformatf("read of %h: %s response", address, error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic check_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+
+    read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // snapshots of core state lag by up to 12 hclk cycles
+  task automatic wait_register(logic [11:0] address, logic [31:0] mask, logic [31:0] value, int limit, string what);
+    logic [31:0] data;
+
+    for (int i = 0; i < limit; i++) begin
+      read_register(address, data);
+      if ((data & mask) === value)
+        return;
+    end
+    fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  function automatic logic [31:0] error_counts();
+    return {16'(query_last_errors > 16'hFFFF ? 16'hFFFF : query_last_errors), 16'(fill_last_errors > 16'hFFFF ? 16'hFFFF : fill_last_errors)};
+  endfunction
+
+  task automatic check_counters(string what);
+    wait_register(STEPS, '1, steps_done, 20, {what, ", STEPS"});
+    wait_register(BEATS, '1, 32'(beats_sent), 20, {what, ", BEATS"});
+    wait_register(ERRORS, '1, error_counts(), 20, {what, ", ERRORS"});
+  endtask
+
+  // stimulus
+
+  function automatic bf16_t random_bf16(int exponent_low, int exponent_high, bit signed_value);
+    bf16_t x;
+
+    x[15] = signed_value ? 1'($urandom) : 1'b0;
+    x[14:7] = 8'($urandom_range(exponent_high, exponent_low));
+    x[6:0] = 7'($urandom);
+    return x;
+  endfunction
+
+  function automatic bf16_t zero_point();
+    return $urandom_range(99) < 3 ? 16'h0000 : random_bf16(128, 129, 0);
+  endfunction
+
+  function automatic bf16_t query_element(int base);
+    int pick;
+
+    pick = $urandom_range(99);
+    if (pick < 2)
+      return {1'($urandom), 15'd0};
+    if (pick < 3)
+      return {1'($urandom), 8'd0, 7'($urandom)};
+    if (pick < 6)
+      return random_bf16(base - 14, base - 8, 1);
+    return random_bf16(base - 3, base, 1);
+  endfunction
+
+  function automatic attn_tile make_tile(int outlier_mode);
+    attn_tile tile;
+    logic [23:0] entry;
+
+    tile = new();
+    for (int t = 0; t < TOKENS; t++) begin
+      for (int d = 0; d < DIMS; d++) begin
+        tile.key[t][d] = 4'($urandom);
+        tile.value[t][d] = 4'($urandom);
+      end
+      tile.scales[t] = {zero_point(), random_bf16(120, 122, 0), zero_point(), random_bf16(120, 123, 0)};
+
+      // invalid entries carry random channels and values, which must be ignored
+      for (int i = 0; i < 4; i++) begin
+        entry = {1'b0, 7'($urandom), random_bf16(123, 126, 1)};
+        if (outlier_mode == ALL_OUTLIERS || $urandom_range(5) == 0)
+          entry[23] = 1'b1;
+        if (outlier_mode == ALL_OUTLIERS && i > 0 && $urandom_range(3) == 0)
+          entry[22:16] = tile.outliers[t][22:16];
+        tile.outliers[t][24*i +: 24] = entry;
+      end
+
+      // a large negative value on the last channel, where every head's query is positive,
+      // puts the token more than 32 below the maximum
+      if ($urandom_range(15) == 0)
+        tile.outliers[t][95:72] = SINK;
+    end
+    return tile;
+  endfunction
+
+  function automatic attn_step make_step(int length, int outlier_mode, bit sink_last = 0);
+    attn_step step;
+    int base [HEADS];
+    int worst_head;
+    real error;
+
+    step = new();
+    step.length = length;
+    for (int h = 0; h < HEADS; h++)
+      base[h] = $urandom_range(124, 122);
+    for (int n = 0; n < 16 * QUERY_BEATS; n++)
+      step.query[n/16][16*(n%16) +: 16] = query_element(base[n/128]);
+    for (int h = 0; h < HEADS; h++)
+      step.query[8*h + 7][255:240] = random_bf16(base[h], base[h], 0);
+    for (int j = 0; j < step.tile_count(); j++)
+      step.tiles.push_back(make_tile(outlier_mode));
+    if (sink_last)
+      step.tiles[step.tile_count() - 1].outliers[(length - 1) % TOKENS][95:72] = SINK;
+
+    step.compute();
+    step.compute_reference();
+    error = step.worst_error(worst_head);
+    if (error > 0.02)
+      fail($sformatf("model differs from the float64 attention by %0.2f%% of head %0d's largest output", 100.0 * error, worst_head));
+    return step;
+  endfunction
+
+  task automatic queue_step(attn_step step);
+    query_steps.push_back(step);
+    foreach (step.tiles[j])
+      fill_tiles.push_back(step.tiles[j]);
+    result_steps.push_back(step);
+  endtask
+
+  // the engine takes one length at a time
+  task automatic write_length(attn_step step);
+    wait_register(STATUS, LEN_PENDING | CORE_RESET, 32'd0, 20000, "STEP_LEN free");
+    write_register(STEP_LEN, 32'(step.length), 0);
+    beats_allowed += step.tile_count() * TILE_BEATS;
+  endtask
+
+  task automatic wait_results();
+    while (result_steps.size() > 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic reset_all();
+    #0.1;
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    wait_cycles(8);
+    core_reset_release();
+    ahb_edge();
+    ahb_hresetn = 1'b1;
+    expect_query_ready(32);
+  endtask
+
+  task automatic finish_test();
+    check_counters("end of test");
+    if (fill_tiles.size() > 0 || query_steps.size() > 0)
+      fail("stimulus left unsent");
+    if (credits != 0)
+      fail($sformatf("fabric holds %0d credits after the last tile", credits));
+    finished = 1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    attn_step step;
+    realtime idle_start;
+    longint period;
+
+    reset_all();
+    stall_limit = STALL_LIMIT;
+    step = make_step(20 * TOKENS, FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_results();
+    if (resume_cycles.size() != 3)
+      fail($sformatf("expected three buffer releases to restart the fill, saw %0d", resume_cycles.size()));
+    period = (resume_cycles[2] - resume_cycles[0]) / 2;
+    $display("longest fill stall %0d cycles; fill restarts at cycles %0d %0d %0d", longest_stall, resume_cycles[0], resume_cycles[1], resume_cycles[2]);
+    check_counters("workload");
+
+    wait_register(STATUS, PARKED | BUSY | LEN_PENDING, PARKED, 200, "parked after the workload");
+    wait_cycles(16);
+    quiet = 1;
+    idle_start = $realtime;
+    wait_cycles(1200);
+    quiet = 0;
+    check_register(STATUS, PARKED, "still parked");
+
+    $display("FIGURE tile_cycles %0d", period);
+    $display("FIGURE busy_start_ns %0d", longint'(resume_times[0]));
+    $display("FIGURE busy_end_ns %0d", longint'(resume_times[2] + (resume_times[2] - resume_times[0]) / 2.0));
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start) + 1);
+    $display("FIGURE idle_end_ns %0d", longint'(idle_start + 1200.0 * core_period) - 1);
+    finish_test();
+  endtask
+
+  task automatic test_outliers();
+    attn_step first;
+    attn_step second;
+
+    reset_all();
+    first = make_step(4 * TOKENS, ALL_OUTLIERS);
+    second = make_step(333, ALL_OUTLIERS);
+    queue_step(first);
+    queue_step(second);
+    write_length(first);
+    write_length(second);
+    wait_results();
+    finish_test();
+  endtask
+
+  task automatic test_steps();
+    int lengths [4] = '{1100, 1030, 600, 1};
+    attn_step steps [4];
+
+    reset_all();
+    ready_percent = 80;
+    foreach (lengths[i]) begin
+      steps[i] = make_step(lengths[i], FEW_OUTLIERS);
+      queue_step(steps[i]);
+    end
+    write_register(STEP_LEN, 32'd0, 1);
+    check_register(STEP_LEN, 32'd0, "STEP_LEN after a write of 0");
+
+    // each next length goes in while the previous step runs, and waits until its ninth tile has a buffer
+    foreach (steps[i]) begin
+      write_length(steps[i]);
+      if (i == 1 || i == 2) begin
+        write_register(STEP_LEN, 32'd77, 1);
+        check_register(STEP_LEN, 32'(lengths[i]), "STEP_LEN after a refused write");
+      end
+      if (i == 1) begin
+        while (beats_sent < 1600)
+          @(posedge core_clk);
+        wait_register(STATUS, BUSY | LEN_PENDING, BUSY | LEN_PENDING, 20, "busy with a length pending");
+      end
+    end
+    wait_results();
+    finish_test();
+  endtask
+
+  task automatic test_park();
+    attn_step step;
+
+    reset_all();
+    wait_register(STATUS, PARKED | BUSY, PARKED, 200, "parked after reset");
+    step = make_step(200, FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_results();
+    check_counters("first step");
+
+    // wake by fill
+    wait_register(STATUS, PARKED | BUSY, PARKED, 200, "parked between steps");
+    fill_pause = 1;
+    step = make_step(300, FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    for (int i = 0; i < 400 && (query_steps.size() > 0 || credits < 16); i++)
+      @(posedge core_clk);
+    if (credits != 16)
+      fail($sformatf("fabric holds %0d credits with its fill held back", credits));
+    wait_register(STATUS, PARKED, PARKED, 200, "parked with a query and no tile");
+    wait_cycles(50);
+    fill_pause = 0;
+    wait_results();
+
+    // wake by query
+    wait_register(STATUS, PARKED | BUSY, PARKED, 200, "parked after the fill wake");
+    query_pause = 1;
+    step = make_step(130, FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    for (int i = 0; i < 2000 && fill_tiles.size() > 0; i++)
+      @(posedge core_clk);
+    wait_register(STATUS, PARKED, PARKED, 200, "parked with tiles and no query");
+    wait_cycles(50);
+    query_pause = 0;
+    wait_results();
+    check_counters("after both wakes");
+
+    // core reset while parked
+    wait_register(STATUS, PARKED | BUSY, PARKED, 200, "parked before the core reset");
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    expect_query_ready(32);
+    wait_register(STATUS, CORE_RESET | LEN_PENDING, 32'd0, 20, "out of core reset");
+    check_counters("after the core reset");
+    step = make_step(100, FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_results();
+    finish_test();
+  endtask
+
+  task automatic test_core_reset();
+    attn_step step;
+    attn_step next;
+
+    reset_all();
+    step = make_step(256, FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_results();
+
+    // mid-query, with a refused length during the reset
+    query_gap_percent = 50;
+    step = make_step(300, FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    while (query_beat < 30)
+      @(posedge core_clk);
+    core_reset_assert();
+    repeat (4)
+      @(posedge hclk);
+    write_register(STEP_LEN, 32'd500, 1);
+    wait_register(STATUS, CORE_RESET, CORE_RESET, 1, "core in reset");
+    wait_cycles(8);
+    query_gap_percent = 0;
+    step = make_step(257, FEW_OUTLIERS);
+    queue_step(step);
+    core_reset_release();
+    expect_query_ready(32);
+    write_length(step);
+    wait_results();
+    check_counters("after the reset in mid-query");
+
+    // mid-fill, dropping a length that the core has not taken
+    step = make_step(1100, FEW_OUTLIERS);
+    next = make_step(129, FEW_OUTLIERS);
+    queue_step(step);
+    queue_step(next);
+    write_length(step);
+    write_length(next);
+    while (beats_sent < 700)
+      @(posedge core_clk);
+    wait_register(STATUS, LEN_PENDING, LEN_PENDING, 1, "second length queued behind a 9-tile step");
+    core_reset_assert();
+    wait_cycles(3);
+    core_reset_release();
+    expect_query_ready(32);
+    wait_register(STATUS, CORE_RESET | LEN_PENDING, 32'd0, 20, "length dropped by the core reset");
+    check_counters("after the reset in mid-fill");
+    queue_step(next);
+    write_length(next);
+    wait_results();
+
+    // mid-result
+    step = make_step(200, FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    while (result_beat < 10)
+      @(posedge core_clk);
+    result_block = 1;
+    wait_cycles(60);
+    if (result_valid !== 1'b1)
+      fail("no result beat waiting under back-pressure");
+    core_reset_assert();
+    wait_cycles(5);
+    result_block = 0;
+    core_reset_release();
+    expect_query_ready(32);
+    step = make_step(384, FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_results();
+    finish_test();
+  endtask
+
+  task automatic test_ahb_reset();
+    attn_step step;
+    attn_step next;
+    attn_step last;
+    logic [31:0] data;
+
+    #0.1;
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    wait_cycles(8);
+    core_reset_release();
+    expect_query_ready(32);
+    repeat (8)
+      @(posedge hclk);
+
+    // write and read in the first cycle out of reset
+    step = make_step(1100, FEW_OUTLIERS);
+    next = make_step(130, FEW_OUTLIERS);
+    queue_step(step);
+    queue_step(next);
+    ahb_edge();
+    ahb_hresetn = 1'b1;
+    ahb_address(1, STEP_LEN, 3'd2);
+    ahb_edge();
+    ahb_address(0, STEP_LEN, 3'd2);
+    ahb_hwdata = 32'(step.length);
+    ahb_expect_wait("STEP_LEN write in the first cycle after the AHB reset");
+    ahb_expect_okay("STEP_LEN write in the first cycle after the AHB reset", '0, '0);
+    ahb_edge();
+    ahb_idle();
+    ahb_expect_okay("STEP_LEN read after the first write", '1, 32'(step.length));
+    beats_allowed += step.tile_count() * TILE_BEATS;
+    write_length(next);
+    repeat (40)
+      @(posedge hclk);
+    wait_register(STATUS, LEN_PENDING, LEN_PENDING, 1, "second length held by the core");
+
+    // AHB reset in mid-step; the core keeps the length it took
+    ahb_edge();
+    ahb_hresetn = 1'b0;
+    repeat (4)
+      ahb_edge();
+    ahb_hresetn = 1'b1;
+    ahb_address(0, ID, 3'd2);
+    ahb_edge();
+    ahb_address(0, STEP_LEN, 3'd2);
+    ahb_expect_okay("ID read in the first cycle after the AHB reset", '1, 32'h4257_4131);
+    ahb_edge();
+    ahb_idle();
+    ahb_expect_okay("STEP_LEN read after the AHB reset", '1, 32'd0);
+    wait_register(STATUS, LEN_PENDING, LEN_PENDING, 20, "length still queued after the AHB reset");
+    write_register(STEP_LEN, 32'd64, 1);
+    wait_results();
+    check_counters("after the AHB reset");
+
+    // register map
+    check_register(ID, 32'h4257_4131, "ID");
+    read_register(ID, data, 1, 3'd1);
+    read_register(ID, data, 1, 3'd0);
+    write_register(STEP_LEN, 32'd10, 1, 3'd1);
+    write_register(STEP_LEN, 32'd10, 1, 3'd0);
+    write_register(STEP_LEN, 32'd0, 1);
+    wait_register(STATUS, LEN_PENDING, 32'd0, 1, "no length taken from refused writes");
+    check_register(STEP_LEN, 32'd0, "STEP_LEN after refused writes");
+    write_register(12'h018, 32'hFFFF_FFFF, 0);
+    check_register(12'h018, 32'd0, "unlisted address");
+    check_register(12'hFFC, 32'd0, "unlisted address");
+
+    // a second first-cycle write starts the last step
+    last = make_step(1, FEW_OUTLIERS);
+    queue_step(last);
+    ahb_edge();
+    ahb_hresetn = 1'b0;
+    repeat (3)
+      ahb_edge();
+    ahb_hresetn = 1'b1;
+    ahb_address(1, STEP_LEN, 3'd2);
+    ahb_edge();
+    ahb_idle();
+    ahb_hwdata = 32'(last.length);
+    ahb_expect_wait("STEP_LEN write in the first cycle after the second AHB reset");
+    ahb_expect_okay("STEP_LEN write in the first cycle after the second AHB reset", '0, '0);
+    beats_allowed += last.tile_count() * TILE_BEATS;
+    check_register(STEP_LEN, 32'(last.length), "STEP_LEN written in the first cycle");
+    wait_results();
+    finish_test();
+  endtask
+
+  task automatic test_stress();
+    attn_step steps [3];
+
+    // the fill is slower than the passes, and the middle step leaves u_part3 one token far
+    // below every other maximum
+    reset_all();
+    fill_gap_percent = 80;
+    fill_last_error_percent = 1;
+    query_gap_percent = 40;
+    ready_percent = 60;
+    hold_percent = 8;
+    steps[0] = make_step($urandom_range(1100, 520), FEW_OUTLIERS);
+    steps[1] = make_step(3 * TOKENS + 1, ALL_OUTLIERS, 1);
+    steps[2] = make_step($urandom_range(300, 1), FEW_OUTLIERS);
+    query_last_inject = '{5, 40, 63};
+    foreach (steps[i])
+      queue_step(steps[i]);
+    foreach (steps[i])
+      write_length(steps[i]);
+    wait_results();
+    fill_last_error_percent = 0;
+    finish_test();
+  endtask
+
+  initial begin
+    ready_percent = 100;
+    #0.05;
+    case (test_name)
+      "workload": test_workload();
+      "outliers": test_outliers();
+      "steps": test_steps();
+      "park": test_park();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "stress": test_stress();
+      default: fail({"unknown test ", test_name});
+    endcase
+  end
+
+  // watchdog
+  initial begin
+    #100000;
+    fail("watchdog");
+  end
+
+endmodule
