@@ -67,6 +67,11 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
 
+# the top's query buffer, simulated with the bench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

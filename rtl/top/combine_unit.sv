@@ -328,14 +328,16 @@ module combine_unit (
         found <= 1'b0;
       end
     end
-    if (phase == EXPONENT && cycle >= 5'd8 && cycle <= 5'd11) begin
-      weights[weight_slot] <= weight;
-    end
-    if (phase == EXPONENT && cycle >= 5'd12) begin
-      products[product_slot] <= multiplier_y;
-    end
-    if (phase == FACTOR && cycle >= 5'd4) begin
-      read_factors[32*slot +: 32] <= valid_in[slot] ? multiplier_y : 32'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (phase == EXPONENT && cycle >= 5'd8 && cycle <= 5'd11 && weight_slot == 2'(p)) begin
+        weights[p] <= weight;
+      end
+      if (phase == EXPONENT && cycle >= 5'd12 && product_slot == 2'(p)) begin
+        products[p] <= multiplier_y;
+      end
+      if (phase == FACTOR && cycle >= 5'd4 && slot == 2'(p)) begin
+        read_factors[32*p +: 32] <= valid_in[p] ? multiplier_y : 32'd0;
+      end
     end
   end
 
@@ -446,8 +448,10 @@ module combine_unit (
 
   // four partial beats make one result beat
   always_ff @(posedge sum_clk) begin
-    if (sum_valid[11] && done_partial != 2'd3) begin
-      pack[done_partial] <= rounded;
+    for (int j = 0; j < 3; j++) begin
+      if (sum_valid[11] && done_partial == 2'(j)) begin
+        pack[j] <= rounded;
+      end
     end
   end
 

@@ -172,7 +172,11 @@ module fill_tracker (
     end else if (promise) begin
       length_known <= !promise_final;
       promise_partition <= promise_final ? 2'd0 : promise_partition + 2'd1;
-      promise_buffer[promise_partition] <= !promise_buffer[promise_partition];
+      for (int p = 0; p < 4; p++) begin
+        if (promise_partition == 2'(p)) begin
+          promise_buffer[p] <= !promise_buffer[p];
+        end
+      end
     end
   end
 
@@ -196,7 +200,11 @@ module fill_tracker (
       receive_buffer <= 4'd0;
     end else if (receive_done) begin
       receive_partition <= record_last[receive_record] ? 2'd0 : receive_partition + 2'd1;
-      receive_buffer[receive_partition] <= !receive_buffer[receive_partition];
+      for (int p = 0; p < 4; p++) begin
+        if (receive_partition == 2'(p)) begin
+          receive_buffer[p] <= !receive_buffer[p];
+        end
+      end
     end
   end
 

@@ -158,8 +158,10 @@ module query_loader (
   assign head_exponent = exponents[8*stage2_beat[5:3] +: 8];
 
   always_ff @(posedge stage_clk) begin
-    if (stage2_valid && (stage2_beat[2:0] == 3'd0 || stage2_maximum > head_exponent)) begin
-      exponents[8*stage2_beat[5:3] +: 8] <= stage2_maximum;
+    for (int h = 0; h < 8; h++) begin
+      if (stage2_valid && stage2_beat[5:3] == 3'(h) && (stage2_beat[2:0] == 3'd0 || stage2_maximum > head_exponent)) begin
+        exponents[8*h +: 8] <= stage2_maximum;
+      end
     end
   end
 

@@ -176,8 +176,10 @@ module query_quantizer (
   assign head_sum = stage4_word[2:0] == 3'd0 ? 15'd0 : sums[15*stage4_word[5:3] +: 15];
 
   always_ff @(posedge data_clk) begin
-    if (stage4_valid) begin
-      sums[15*stage4_word[5:3] +: 15] <= head_sum + 15'($signed(stage4_half[0])) + 15'($signed(stage4_half[1]));
+    for (int h = 0; h < 8; h++) begin
+      if (stage4_valid && stage4_word[5:3] == 3'(h)) begin
+        sums[15*h +: 15] <= head_sum + 15'($signed(stage4_half[0])) + 15'($signed(stage4_half[1]));
+      end
     end
   end
 
