@@ -235,10 +235,11 @@ Registers
 
 The registers are 32 bits wide at word addresses. Only 32-bit accesses
 (``ahb_hsize`` of 2) are taken; any other size gets an ERROR response.
-Addresses that the table does not list read as 0, and writes to them are
-ignored, with an OKAY response. Every transfer completes with no wait state,
-apart from the two cycles of an ERROR response and one wait state on a write
-to ``STEP_LEN``, in which the written value is checked. The check needs the
+Addresses that the table does not list read as 0, and writes to them and to
+read-only registers are ignored, with an OKAY response. Every transfer completes with no wait state,
+apart from the two cycles of an ERROR response and one wait state on a
+32-bit write to ``STEP_LEN``, in which the written value is checked (a write
+of another size gets its ERROR at once). The check needs the
 write data, which arrives too late in the data phase for a response in the
 same cycle.
 
@@ -265,7 +266,8 @@ same cycle.
      - RO
      - 0
      - [0] LEN_PENDING, [1] CORE_RESET (core domain in reset), [2] BUSY (a
-       step is in progress), [3] PARKED
+       step is in progress, from its first slot until its last result beat is
+       taken), [3] PARKED
    * - 0x00C
      - ``STEPS``
      - RO

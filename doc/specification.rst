@@ -188,9 +188,16 @@ quantization, keys and values dequantized as ``sk * (k - zk)`` with the
 outlier channels replaced by their BF16 values, softmax in base 2), the
 engine's error comes from the 8-bit query codes, the 9-bit weights, the
 exp2 table (at most 0.55% per weight) and the FP32 rounding. The bench checks
-every output of its random steps against that reference within 2% of the
-largest output magnitude of the head, and against the bit-exact model with no
-difference.
+every output of its random steps against the bit-exact model with no
+difference, and against that reference within 2% of the largest output
+magnitude of the head. The 2% bound holds for the bench's data ranges: query
+magnitudes below 0.5, key and value zero points from 2 to 8, key-scale
+exponents within a factor of 16 and value-scale exponents within a factor of
+4 across a tile, and outlier values below 1. Wider ranges cost accuracy,
+because every weight of a tile shares the exponent of its largest value
+scale (masked tokens included) and every query code of a head the exponent of
+its largest element. With query magnitudes up to 4, zero points up to 16 and
+value scales spread by a factor of 8, the difference reached 10%.
 
 Pass schedule
 -------------
@@ -271,7 +278,7 @@ at the destination, here at the SRAM or register named.
      - 5
    * - Fill beat, pin to ``fill_credit`` out
      - pin register, credit register
-     - 2
+     - 1
      - 5
    * - Query buffer output register to all four query registers
      - buffer output, station, partition input, query register

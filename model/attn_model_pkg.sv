@@ -511,7 +511,6 @@ package attn_model_pkg;
     attn_tile tiles [$];
     logic [255:0] result [QUERY_BEATS];
     real reference [HEADS][DIMS];
-    fp32_t factor [PARTS][HEADS];
 
     function int tile_count();
       return (length + TOKENS - 1) / TOKENS;
@@ -528,6 +527,7 @@ package attn_model_pkg;
       fp32_t merged_sum;
       fp32_t reciprocal;
       fp32_t scale [PARTS];
+      fp32_t factor [PARTS];
       fp32_t partial [PARTS];
       bit first;
 
@@ -557,11 +557,11 @@ package attn_model_pkg;
         end
         reciprocal = frcp(merged_sum);
         for (int i = 0; i < PARTS; i++)
-          factor[i][h] = parts[i].valid[h] ? fmul(scale[i], reciprocal) : 32'd0;
+          factor[i] = parts[i].valid[h] ? fmul(scale[i], reciprocal) : 32'd0;
 
         for (int d = 0; d < DIMS; d++) begin
           for (int i = 0; i < PARTS; i++)
-            partial[i] = parts[i].valid[h] ? fmul(parts[i].out[h][d], factor[i][h]) : 32'd0;
+            partial[i] = parts[i].valid[h] ? fmul(parts[i].out[h][d], factor[i]) : 32'd0;
           result[8*h + d/16][16*(d%16) +: 16] = rne16(fadd(fadd(fadd(partial[0], partial[1]), partial[2]), partial[3]));
         end
       end

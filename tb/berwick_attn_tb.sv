@@ -103,8 +103,8 @@ module berwick_attn_tb;
   string test_name;
   int unsigned seed;
   real core_period;
-  longint cycle;
-  bit finished;
+  longint cycle = 0;
+  bit finished = 0;
 
   function automatic void fail(string reason);
     if (!finished) begin
@@ -148,21 +148,21 @@ module berwick_attn_tb;
   // fill fabric
 
   attn_tile fill_tiles [$];
-  int fill_beat;
-  int credits;
-  longint credits_returned;
-  longint beats_allowed;
-  longint beats_sent;
-  longint last_credit_cycle;
-  longint last_beat_cycle;
-  bit fill_pause;
-  int fill_gap_percent;
-  int fill_last_error_percent;
-  int fill_last_errors;
-  int stall_cycles;
-  int stall_limit;
-  int longest_stall;
-  int credit_run;
+  int fill_beat = 0;
+  int credits = 0;
+  longint credits_returned = 0;
+  longint beats_allowed = 0;
+  longint beats_sent = 0;
+  longint last_credit_cycle = 0;
+  longint last_beat_cycle = 0;
+  bit fill_pause = 0;
+  int fill_gap_percent = 0;
+  int fill_last_error_percent = 0;
+  int fill_last_errors = 0;
+  int stall_cycles = 0;
+  int stall_limit = 0;
+  int longest_stall = 0;
+  int credit_run = 0;
   longint resume_cycles [$];
   realtime resume_times [$];
 
@@ -229,13 +229,13 @@ module berwick_attn_tb;
   // query fabric
 
   attn_step query_steps [$];
-  int query_beat;
-  bit query_pause;
-  int query_gap_percent;
-  int query_last_errors;
+  int query_beat = 0;
+  bit query_pause = 0;
+  int query_gap_percent = 0;
+  int query_last_errors = 0;
   int query_last_inject [$];
-  bit query_group_taken;
-  bit query_ready_seen;
+  bit query_group_taken = 0;
+  bit query_ready_seen = 0;
 
   always @(posedge core_clk) begin
     if (core_rst_n) begin
@@ -279,13 +279,13 @@ module berwick_attn_tb;
   // result sink and scoreboard
 
   attn_step result_steps [$];
-  int result_beat;
-  int ready_percent;
-  int hold_percent;
-  int hold_cycles;
-  bit result_block;
-  int steps_done;
-  bit result_stalled;
+  int result_beat = 0;
+  int ready_percent = 100;
+  int hold_percent = 0;
+  int hold_cycles = 0;
+  bit result_block = 0;
+  int steps_done = 0;
+  bit result_stalled = 0;
   logic [255:0] stalled_data;
   logic stalled_last;
 
@@ -387,8 +387,8 @@ module berwick_attn_tb;
 
   // port silence
 
-  bit quiet;
-  longint last_activity;
+  bit quiet = 0;
+  longint last_activity = 0;
 
   always @(posedge core_clk) begin
     if (fill_credit || fill_valid || (query_valid && query_ready) || result_valid)
@@ -404,10 +404,10 @@ module berwick_attn_tb;
 
   // AHB-Lite manager and response checks
 
-  bit data_phase;
-  bit error_phase;
-  bit length_phase;
-  bit waited;
+  bit data_phase = 0;
+  bit error_phase = 0;
+  bit length_phase = 0;
+  bit waited = 0;
 
   // a write to STEP_LEN takes exactly one wait state, in which its value is checked
   always @(posedge hclk) begin
@@ -816,6 +816,7 @@ module berwick_attn_tb;
   task automatic test_core_reset();
     attn_step step;
     attn_step next;
+    longint first_beat;
 
     reset_all();
     step = make_step(256, FEW_OUTLIERS);
@@ -845,14 +846,15 @@ module berwick_attn_tb;
     wait_results();
     check_counters("after the reset in mid-query");
 
-    // mid-fill, dropping a length that the core has not taken
+    // mid-fill with the first pass running, dropping a length that the core has not taken
     step = make_step(1100, FEW_OUTLIERS);
     next = make_step(129, FEW_OUTLIERS);
+    first_beat = beats_sent;
     queue_step(step);
     queue_step(next);
     write_length(step);
     write_length(next);
-    while (beats_sent < 700)
+    while (beats_sent < first_beat + 1500)
       @(posedge core_clk);
     wait_register(STATUS, LEN_PENDING, LEN_PENDING, 1, "second length queued behind a 9-tile step");
     core_reset_assert();
@@ -952,8 +954,12 @@ module berwick_attn_tb;
     wait_register(STATUS, LEN_PENDING, 32'd0, 1, "no length taken from refused writes");
     check_register(STEP_LEN, 32'd0, "STEP_LEN after refused writes");
     write_register(12'h018, 32'hFFFF_FFFF, 0);
+    write_register(12'h804, 32'd99, 0);
     check_register(12'h018, 32'd0, "unlisted address");
+    check_register(12'h804, 32'd0, "unlisted address");
     check_register(12'hFFC, 32'd0, "unlisted address");
+    check_register(STEP_LEN, 32'd0, "STEP_LEN after writes to unlisted addresses");
+    wait_register(STATUS, LEN_PENDING, 32'd0, 1, "no length taken from unlisted addresses");
 
     // a second first-cycle write starts the last step
     last = make_step(1, FEW_OUTLIERS);
@@ -1000,7 +1006,6 @@ module berwick_attn_tb;
   endtask
 
   initial begin
-    ready_percent = 100;
     #0.05;
     case (test_name)
       "workload": test_workload();

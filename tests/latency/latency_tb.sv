@@ -1,0 +1,451 @@
+`timescale 1ns/1ps
+
+module latency_tb;
+  import attn_model_pkg::*;
+
+  localparam int KEY = 0;
+  localparam int VALUE = 1;
+  localparam int OUTLIER = 2;
+  localparam int SCALE = 3;
+  localparam int OUTLIER_LAST = 4;
+  localparam int SCALE_LAST = 5;
+  localparam int STEP_TOKENS = 4 * TOKENS;
+
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ahb_hresetn = 1'b1;
+  logic fill_valid = 1'b0;
+  logic fill_last = 1'b0;
+  logic [511:0] fill_data = '0;
+  logic fill_credit;
+  logic query_valid = 1'b0;
+  logic query_last = 1'b0;
+  logic [255:0] query_data = '0;
+  logic query_ready;
+  logic result_valid;
+  logic result_last;
+  logic [255:0] result_data;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic [19:0] scan_out;
+
+  berwick_attn dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .hclk          (hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .fill_valid    (fill_valid),
+    .fill_last     (fill_last),
+    .fill_data     (fill_data),
+    .fill_credit   (fill_credit),
+    .query_valid   (query_valid),
+    .query_last    (query_last),
+    .query_data    (query_data),
+    .query_ready   (query_ready),
+    .result_valid  (result_valid),
+    .result_last   (result_last),
+    .result_data   (result_data),
+    .result_ready  (1'b1),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (3'd2),
+    .ahb_hburst    (3'd0),
+    .ahb_hprot     (4'b0011),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (1'b0),
+    .scan_in       (20'd0),
+    .scan_out      (scan_out)
+  );
+
+  initial begin
+    #0.001;
+    forever #0.37035 core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.313;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  longint cycle;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s", reason);
+    $fatal(1);
+  endfunction
+
+  // worst latency per path and partition, in core_clk edges
+
+  int fill_worst [4][6];
+  int credit_worst;
+  int query_worst;
+  int partial_worst [4];
+  longint query_loaded [4][$];
+
+  function automatic void note(ref int worst, input longint latency);
+    if (latency > worst)
+      worst = int'(latency);
+  endfunction
+
+  // fill pin to the tile macros
+
+  longint pin_edge [int];
+
+  function automatic int beat_key(int part, int buffer, int kind, int index);
+    return ((part * 2 + buffer) * 4 + kind) * 256 + index;
+  endfunction
+
+  function automatic void beat_identity(int number, output int kind, output int index);
+    int segment;
+    int position;
+
+    segment = number / 37;
+    position = number % 37;
+    if (position == 0 || position == 12 || position == 24) begin
+      kind = OUTLIER;
+      index = 3 * segment + position / 12;
+    end else if (position == 6 || position == 30) begin
+      kind = SCALE;
+      index = 2 * segment + (position == 30 ? 1 : 0);
+    end else if (position < 19) begin
+      kind = KEY;
+      index = 16 * segment + position - (position < 6 ? 1 : position < 12 ? 2 : 3);
+    end else begin
+      kind = VALUE;
+      index = 16 * segment + position - (position < 24 ? 19 : position < 30 ? 20 : 21);
+    end
+  endfunction
+
+  function automatic void record_write(int part, int memory, int buffer, int address);
+    int kind;
+    int index;
+    int word;
+
+    if (memory == KEY) begin
+      kind = address < TOKENS ? KEY : VALUE;
+      index = address % TOKENS;
+      word = 0;
+    end else begin
+      kind = memory;
+      index = address / 8;
+      word = address % 8;
+    end
+    if (!pin_edge.exists(beat_key(part, buffer, kind, index)))
+      fail($sformatf("u_part%0d writes buffer %0d word %0d with no beat for it", part, buffer, address));
+    if (word == 0)
+      note(fill_worst[part][kind], cycle - pin_edge[beat_key(part, buffer, kind, index)]);
+    if (word == 7)
+      note(fill_worst[part][kind + 2], cycle - pin_edge[beat_key(part, buffer, kind, index)]);
+  endfunction
+
+  `define WRITE_PROBE(PART, MACRO, MEMORY, BUFFER) \
+    always @(posedge core_clk) \
+      if (dut.u_part``PART.u_tile_memory.MACRO.u_macro.ce_in && dut.u_part``PART.u_tile_memory.MACRO.u_macro.we_in) \
+        record_write(PART, MEMORY, BUFFER, int'(dut.u_part``PART.u_tile_memory.MACRO.u_macro.addr_in));
+
+  `define PARTITION_PROBES(PART) \
+    `WRITE_PROBE(PART, u_kv_a0, KEY, 0) \
+    `WRITE_PROBE(PART, u_kv_a1, KEY, 0) \
+    `WRITE_PROBE(PART, u_kv_a2, KEY, 0) \
+    `WRITE_PROBE(PART, u_kv_a3, KEY, 0) \
+    `WRITE_PROBE(PART, u_kv_b0, KEY, 1) \
+    `WRITE_PROBE(PART, u_kv_b1, KEY, 1) \
+    `WRITE_PROBE(PART, u_kv_b2, KEY, 1) \
+    `WRITE_PROBE(PART, u_kv_b3, KEY, 1) \
+    `WRITE_PROBE(PART, u_outlier_a, OUTLIER, 0) \
+    `WRITE_PROBE(PART, u_outlier_b, OUTLIER, 1) \
+    `WRITE_PROBE(PART, u_scale_a, SCALE, 0) \
+    `WRITE_PROBE(PART, u_scale_b, SCALE, 1) \
+    always @(posedge core_clk) \
+      if (dut.u_part``PART.u_query_register.qry_valid) \
+        query_loaded[PART].push_back(cycle); \
+    always @(posedge core_clk) \
+      if (dut.u_part``PART.prt_valid) \
+        partial_sent[PART].push_back(cycle); \
+    always @(posedge core_clk) \
+      if (dut.u_combine.input_valid[PART]) begin \
+        if (partial_sent[PART].size() == 0) \
+          fail($sformatf("combine input takes a partial beat of u_part%0d that it never sent", PART)); \
+        note(partial_worst[PART], cycle - partial_sent[PART].pop_front()); \
+      end
+
+  longint partial_sent [4][$];
+
+  `PARTITION_PROBES(0)
+  `PARTITION_PROBES(1)
+  `PARTITION_PROBES(2)
+  `PARTITION_PROBES(3)
+
+  // query buffer output register to the four query registers, which must load on one edge
+  longint word_sent [$];
+
+  always @(posedge core_clk)
+    if (dut.word_read && dut.buffer_enable && !dut.buffer_write)
+      word_sent.push_back(cycle + 1);
+
+  always @(negedge core_clk) begin
+    longint loaded;
+
+    if (query_loaded[0].size() + query_loaded[1].size() + query_loaded[2].size() + query_loaded[3].size() > 0) begin
+      loaded = query_loaded[0].size() > 0 ? query_loaded[0][0] : -1;
+      for (int p = 0; p < 4; p++)
+        if (query_loaded[p].size() == 0 || query_loaded[p][0] != loaded)
+          fail($sformatf("query word not loaded into all four partitions on one edge (u_part%0d)", p));
+      if (word_sent.size() == 0)
+        fail("query register loads a word the buffer never sent");
+      note(query_worst, loaded - word_sent.pop_front());
+      for (int p = 0; p < 4; p++)
+        void'(query_loaded[p].pop_front());
+    end
+  end
+
+  // fabric
+
+  // four tiles, one per partition, all into buffer A after reset
+  attn_tile tiles [4];
+  int credits;
+  int beat_number;
+  int tile_number;
+  int in_flight [$];
+  bit hold;
+  bit single;
+  longint single_edge;
+  bit single_pending;
+
+  always @(posedge core_clk) begin
+    int kind;
+    int index;
+
+    if (fill_valid)
+      pin_edge[in_flight.pop_front()] = cycle;
+
+    if (fill_credit) begin
+      credits++;
+      if (single_pending) begin
+        note(credit_worst, cycle - 1 - single_edge);
+        single_pending = 0;
+      end
+    end
+
+    if (credits > 0 && tile_number < 4 && (!hold || single)) begin
+      beat_identity(beat_number, kind, index);
+      in_flight.push_back(beat_key(tile_number, 0, kind, index));
+      fill_valid <= 1'b1;
+      fill_data <= tiles[tile_number].beat(beat_number);
+      fill_last <= beat_number == TILE_BEATS - 1;
+      credits--;
+      beat_number++;
+      if (beat_number == TILE_BEATS) begin
+        beat_number = 0;
+        tile_number++;
+      end
+      if (single) begin
+        single = 0;
+        single_pending = 1;
+        single_edge = cycle + 1;
+      end
+    end else begin
+      fill_valid <= 1'b0;
+      fill_last <= 1'b0;
+    end
+  end
+
+  // the engine answers a beat with a credit only while the fabric holds all 16
+  task automatic measure_credit();
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < 200 && credits < 16; i++)
+        @(posedge core_clk);
+      if (credits < 16)
+        fail("fabric never reached 16 credits");
+      single = 1;
+      for (int i = 0; i < 40 && (single || single_pending); i++)
+        @(posedge core_clk);
+      if (single_pending)
+        fail("no credit came back for a single beat");
+    end
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    @(posedge hclk);
+    #0.2;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    @(posedge hclk);
+    #0.2;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+    do begin
+      @(negedge hclk);
+      if (ahb_hresp)
+        fail("STEP_LEN write refused");
+      @(posedge hclk);
+    end while (!ahb_hreadyout);
+  endtask
+
+  // query group
+
+  logic [255:0] group [QUERY_BEATS];
+  int query_beat;
+
+  always @(posedge core_clk) begin
+    if (query_valid && query_ready)
+      query_beat++;
+    if (query_beat < QUERY_BEATS) begin
+      query_valid <= 1'b1;
+      query_data <= group[query_beat];
+      query_last <= query_beat == QUERY_BEATS - 1;
+    end else begin
+      query_valid <= 1'b0;
+    end
+  end
+
+  int result_beats;
+
+  always @(posedge core_clk)
+    if (result_valid)
+      result_beats++;
+
+  // bounds of the specification's latency table
+
+  int fill_bound = 5;
+  int credit_bound = 5;
+  int query_bound = 5;
+  int partial_bound = 4;
+
+  function automatic int worst_of(int part, int kind_a, int kind_b);
+    int a;
+    int b;
+
+    a = fill_worst[part][kind_a];
+    b = fill_worst[part][kind_b];
+    return a > b ? a : b;
+  endfunction
+
+  initial begin
+    string tighten;
+    int fill_figure;
+    int side_last;
+    int partial_figure;
+    bit failed;
+
+    for (int b = 0; b < QUERY_BEATS; b++)
+      for (int i = 0; i < 16; i++)
+        group[b][16*i +: 16] = {1'($urandom), 8'($urandom_range(124, 120)), 7'($urandom)};
+    for (int j = 0; j < 4; j++) begin
+      tiles[j] = new();
+      for (int t = 0; t < TOKENS; t++) begin
+        for (int d = 0; d < DIMS; d++) begin
+          tiles[j].key[t][d] = 4'($urandom);
+          tiles[j].value[t][d] = 4'($urandom);
+        end
+        tiles[j].scales[t] = {16'h4100, 16'h3D00, 16'h4100, 16'h3D00};
+        tiles[j].outliers[t] = {48'd0, 1'b1, 7'($urandom), 16'h3F80, 1'b1, 7'($urandom), 16'hBF00};
+      end
+    end
+    query_beat = QUERY_BEATS;
+    hold = 1;
+
+    #0.1;
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    repeat (8)
+      @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b1;
+    @(posedge hclk);
+    #0.2;
+    ahb_hresetn = 1'b1;
+    repeat (20)
+      @(posedge hclk);
+
+    ahb_write(12'h004, 32'(STEP_TOKENS));
+    query_beat = 0;
+    measure_credit();
+    hold = 0;
+    for (int i = 0; i < 60000 && result_beats < QUERY_BEATS; i++)
+      @(posedge core_clk);
+    if (result_beats < QUERY_BEATS)
+      fail("step did not finish");
+
+    // report
+    for (int p = 0; p < 4; p++)
+      $display("u_part%0d: fill pin to first word written: key %0d, value %0d, outlier %0d, scale %0d; to the last word of a side beat: outlier %0d, scale %0d; partial result to combine input %0d",
+        p, fill_worst[p][KEY], fill_worst[p][VALUE], fill_worst[p][OUTLIER], fill_worst[p][SCALE],
+        fill_worst[p][OUTLIER_LAST], fill_worst[p][SCALE_LAST], partial_worst[p]);
+    fill_figure = 0;
+    side_last = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (worst_of(p, KEY, VALUE) > fill_figure)
+        fill_figure = worst_of(p, KEY, VALUE);
+      if (worst_of(p, OUTLIER, SCALE) > fill_figure)
+        fill_figure = worst_of(p, OUTLIER, SCALE);
+      if (worst_of(p, OUTLIER_LAST, SCALE_LAST) > side_last)
+        side_last = worst_of(p, OUTLIER_LAST, SCALE_LAST);
+    end
+    $display("FIGURE latency_fill %0d", fill_figure);
+    $display("FIGURE latency_fill_side_last %0d", side_last);
+    $display("FIGURE latency_credit %0d", credit_worst);
+    $display("FIGURE latency_query %0d", query_worst);
+    partial_figure = 0;
+    for (int p = 0; p < 4; p++)
+      if (partial_worst[p] > partial_figure)
+        partial_figure = partial_worst[p];
+    $display("FIGURE latency_partial %0d", partial_figure);
+
+    // a bound set one below its figure shows that the check can fail
+    if ($value$plusargs("tighten=%s", tighten)) begin
+      case (tighten)
+        "fill": fill_bound = fill_figure - 1;
+        "credit": credit_bound = credit_worst - 1;
+        "query": query_bound = query_worst - 1;
+        "partial": partial_bound = partial_figure - 1;
+        default: fail({"unknown bound ", tighten});
+      endcase
+      $display("bound %s tightened to one below its figure", tighten);
+    end
+
+    failed = 0;
+    if (fill_figure == 0 || fill_figure > fill_bound) begin
+      $display("BENCH FAIL fill latency %0d, bound %0d", fill_figure, fill_bound);
+      failed = 1;
+    end
+    if (credit_worst == 0 || credit_worst > credit_bound) begin
+      $display("BENCH FAIL credit latency %0d, bound %0d", credit_worst, credit_bound);
+      failed = 1;
+    end
+    if (query_worst == 0 || query_worst > query_bound) begin
+      $display("BENCH FAIL query latency %0d, bound %0d", query_worst, query_bound);
+      failed = 1;
+    end
+    for (int p = 0; p < 4; p++)
+      if (partial_worst[p] == 0 || partial_worst[p] > partial_bound) begin
+        $display("BENCH FAIL partial result latency of u_part%0d %0d, bound %0d", p, partial_worst[p], partial_bound);
+        failed = 1;
+      end
+    if (failed)
+      $fatal(1);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
