@@ -1,0 +1,105 @@
+include tools/flow.mk
+
+# packages first
+PART_RTL ?= $(sort $(wildcard rtl/common/*_pkg.sv rtl/part/*_pkg.sv)) \
+	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/part/*.sv)))
+TOP_RTL ?= $(sort $(wildcard rtl/common/*_pkg.sv rtl/part/*_pkg.sv rtl/top/*_pkg.sv)) \
+	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/part/*.sv rtl/top/*.sv)))
+
+PART = $(BUILD)/attn_part
+TOP = $(BUILD)/berwick_attn
+PART_RESULTS = $(PART)/results/asap7/attn_part/base
+TOP_RESULTS = $(TOP)/results/asap7/berwick_attn/base
+
+# the partition's abstract is written from its database after the clock tree
+ABSTRACT_STAGE ?= 4_cts
+PART_VIEWS = $(PART_RESULTS)/attn_part.lef \
+	$(foreach corner,slow typical fast,$(PART_RESULTS)/attn_part_$(corner).lib)
+
+STAGES = synth floorplan place cts route final gds
+
+.PHONY: all abstract clean $(STAGES)
+all: gds
+$(foreach stage,$(STAGES),$(eval $(stage): $(stage)-attn_part $(stage)-berwick_attn))
+abstract: abstract-attn_part
+
+# synthesis, then the netlist and constraints as the layout's first results;
+# a new netlist clears every later stage
+$(PART)/synth/attn_part.v: $(PART_RTL) constraints/attn_part.sdc tools/synth.tcl
+	mkdir -p $(PART)
+	$(SYNTHESIZE) attn_part constraints/attn_part.sdc $(PART)/synth -- $(PART_RTL) > $(PART)/synth.log 2>&1 || (tail -20 $(PART)/synth.log; false)
+	rm -rf $(PART_RESULTS)
+	mkdir -p $(PART_RESULTS)
+	cp $@ $(PART_RESULTS)/1_2_yosys.v
+	cp constraints/attn_part.sdc $(PART_RESULTS)/1_2_yosys.sdc
+
+$(TOP)/synth/berwick_attn.v: $(TOP_RTL) constraints/berwick_attn.sdc tools/synth.tcl $(PART_VIEWS)
+	mkdir -p $(TOP)
+	$(SYNTHESIZE) berwick_attn constraints/berwick_attn.sdc $(TOP)/synth attn_part $(PART_RESULTS)/attn_part_slow.lib -- $(TOP_RTL) > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; false)
+	rm -rf $(TOP_RESULTS)
+	mkdir -p $(TOP_RESULTS)
+	cp $@ $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/berwick_attn.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+
+# a saved stage of a level, from the stock flow
+$(PART_RESULTS)/%.odb: $(PART)/synth/attn_part.v
+	$(call layout,attn_part) $@
+$(TOP_RESULTS)/%.odb: $(TOP)/synth/berwick_attn.v
+	$(call layout,berwick_attn) $@
+
+# the stages of each level
+define level_stages
+.PHONY: $(addsuffix -$(1),$(STAGES))
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+	$$(call layout,$(1)) synth
+floorplan-$(1): synth-$(1)
+	$$(call layout,$(1)) floorplan
+place-$(1): floorplan-$(1)
+	$$(call layout,$(1)) place
+cts-$(1): place-$(1)
+	$$(call layout,$(1)) cts
+route-$(1): cts-$(1)
+	$$(call layout,$(1)) route
+final-$(1): route-$(1)
+	$$(call layout,$(1)) finish
+gds-$(1): final-$(1)
+endef
+$(eval $(call level_stages,attn_part))
+$(eval $(call level_stages,berwick_attn))
+
+# the top's layout takes in the partition's
+final-berwick_attn: final-attn_part
+
+# The partition's views: its LEF, and a Liberty view per corner, each in a
+# session of its own, since with several corners loaded every view would get
+# the slow corner's clock to output.
+.PHONY: abstract-attn_part
+abstract-attn_part: $(PART_VIEWS)
+$(PART_VIEWS) &: $(PART_RESULTS)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl constraints/attn_part.sdc
+	for corner in fast typical slow; do \
+		$(call layout,attn_part) CORNERS=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) TIMING_VIEW=1 \
+			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+# floorplan and scan targets, held on DEF copies of the floorplan and the placement
+OPENROAD ?= openroad -exit -no_init
+define level_copies
+$(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/results/asap7/$(1)/base/2_floorplan.odb
+	ODB=$$< DEF=$$@ $$(SESSION) flow/scripts/write_def.tcl > $$@.log
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb
+	ODB=$$< DEF=$$@ $$(SESSION) flow/scripts/write_def.tcl > $$@.log
+endef
+$(eval $(call level_copies,attn_part))
+$(eval $(call level_copies,berwick_attn))
+
+.PHONY: check-floorplan check-floorplan-attn_part check-floorplan-berwick_attn
+check-floorplan: check-floorplan-attn_part check-floorplan-berwick_attn
+check-floorplan-attn_part: $(PART)/floorplan.def $(PART)/placed.def
+	LEVEL=attn_part STAGE=floorplan DEF=$(PART)/floorplan.def $(OPENROAD) tests/floorplan/check_floorplan.tcl
+	LEVEL=attn_part STAGE=placed DEF=$(PART)/placed.def $(OPENROAD) tests/floorplan/check_floorplan.tcl
+check-floorplan-berwick_attn: $(TOP)/floorplan.def $(TOP)/placed.def
+	LEVEL=berwick_attn STAGE=floorplan DEF=$(TOP)/floorplan.def PARTITION_LEF=$(PART_RESULTS)/attn_part.lef $(OPENROAD) tests/floorplan/check_floorplan.tcl
+	LEVEL=berwick_attn STAGE=placed DEF=$(TOP)/placed.def PARTITION_LEF=$(PART_RESULTS)/attn_part.lef $(OPENROAD) tests/floorplan/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)
