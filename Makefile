@@ -13,8 +13,8 @@ TOP_RESULTS = $(TOP)/results/asap7/berwick_attn/base
 
 # the partition's abstract is written from its database after the clock tree
 ABSTRACT_STAGE ?= 4_cts
-PART_VIEWS = $(PART_RESULTS)/attn_part.lef \
-	$(foreach corner,slow typical fast,$(PART_RESULTS)/attn_part_$(corner).lib)
+PART_VIEWS = $(PART)/views/attn_part.lef \
+	$(foreach corner,slow typical fast,$(PART)/views/attn_part_$(corner).lib)
 
 STAGES = synth floorplan place cts route final gds
 
@@ -35,7 +35,7 @@ $(PART)/synth/attn_part.v: $(PART_RTL) constraints/attn_part.sdc tools/synth.tcl
 
 $(TOP)/synth/berwick_attn.v: $(TOP_RTL) constraints/berwick_attn.sdc tools/synth.tcl $(PART_VIEWS)
 	mkdir -p $(TOP)
-	$(SYNTHESIZE) berwick_attn constraints/berwick_attn.sdc $(TOP)/synth attn_part $(PART_RESULTS)/attn_part_slow.lib -- $(TOP_RTL) > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; false)
+	$(SYNTHESIZE) berwick_attn constraints/berwick_attn.sdc $(TOP)/synth attn_part $(PART)/views/attn_part_slow.lib -- $(TOP_RTL) > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; false)
 	rm -rf $(TOP_RESULTS)
 	mkdir -p $(TOP_RESULTS)
 	cp $@ $(TOP_RESULTS)/1_2_yosys.v
@@ -76,8 +76,9 @@ final-berwick_attn: final-attn_part
 .PHONY: abstract-attn_part
 abstract-attn_part: $(PART_VIEWS)
 $(PART_VIEWS) &: $(PART_RESULTS)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl constraints/attn_part.sdc
+	mkdir -p $(PART)/views
 	for corner in fast typical slow; do \
-		$(call layout,attn_part) CORNERS=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) TIMING_VIEW=1 \
+		$(call layout,attn_part) CORNERS=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) TIMING_VIEW=1 VIEWS=$(PART)/views \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 
@@ -98,8 +99,8 @@ check-floorplan-attn_part: $(PART)/floorplan.def $(PART)/placed.def
 	LEVEL=attn_part STAGE=floorplan DEF=$(PART)/floorplan.def $(OPENROAD) tests/floorplan/check_floorplan.tcl
 	LEVEL=attn_part STAGE=placed DEF=$(PART)/placed.def $(OPENROAD) tests/floorplan/check_floorplan.tcl
 check-floorplan-berwick_attn: $(TOP)/floorplan.def $(TOP)/placed.def
-	LEVEL=berwick_attn STAGE=floorplan DEF=$(TOP)/floorplan.def PARTITION_LEF=$(PART_RESULTS)/attn_part.lef $(OPENROAD) tests/floorplan/check_floorplan.tcl
-	LEVEL=berwick_attn STAGE=placed DEF=$(TOP)/placed.def PARTITION_LEF=$(PART_RESULTS)/attn_part.lef $(OPENROAD) tests/floorplan/check_floorplan.tcl
+	LEVEL=berwick_attn STAGE=floorplan DEF=$(TOP)/floorplan.def PARTITION_LEF=$(PART)/views/attn_part.lef $(OPENROAD) tests/floorplan/check_floorplan.tcl
+	LEVEL=berwick_attn STAGE=placed DEF=$(TOP)/placed.def PARTITION_LEF=$(PART)/views/attn_part.lef $(OPENROAD) tests/floorplan/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)

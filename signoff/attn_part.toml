@@ -35,8 +35,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.222]
-output_ns = [0.0, 0.222]
+input_ns = [0.0, 0.074]
+output_ns = [0.0, 0.074]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -1,6 +1,6 @@
 PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 SCRIPTS := $(PROJECT)/flow/scripts
-PARTITION := $(abspath $(WORK_HOME)/../attn_part/results/asap7/attn_part/base)
+PARTITION := $(abspath $(WORK_HOME)/../attn_part)
 
 export DESIGN_NAME = berwick_attn
 export PLATFORM = asap7
@@ -19,13 +19,13 @@ export SCAN_ENABLE_FREE = 1
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PARTITION)/attn_part.lef
-export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PARTITION)/attn_part_slow.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PARTITION)/views/attn_part.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PARTITION)/views/attn_part_slow.lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION)/attn_part_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION)/attn_part_fast.lib
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION)/attn_part_typical.lib
-export ADDITIONAL_GDS = $(PARTITION)/6_final.gds
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION)/views/attn_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION)/views/attn_part_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION)/views/attn_part_typical.lib
+export ADDITIONAL_GDS = $(PARTITION)/results/asap7/attn_part/base/6_final.gds
 
 # Floorplan. Partitions of 221.238 by 243.0 um sit 5.4 um in from the die's
 # edge (a 2.16 um core margin and a 3.24 um channel), with a 70.2 um spine

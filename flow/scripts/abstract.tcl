@@ -19,5 +19,5 @@ if {[file exists $spef]} {
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -corner $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_timing_model -corner $corner $::env(VIEWS)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN_NAME).lef
