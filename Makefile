@@ -104,3 +104,30 @@ check-floorplan-berwick_attn: $(TOP)/floorplan.def $(TOP)/placed.def
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration: each level's function checks beside the layout, then
+# the checks that read the layout. A check that fails and is not listed in
+# signoff/pending fails the run.
+CI = build/ci
+
+.PHONY: ci ci-function-attn_part ci-function-berwick_attn ci-latency ci-layout
+ci: ci-function-attn_part ci-function-berwick_attn ci-latency ci-layout
+
+ci-function-attn_part:
+	signoff run signoff/attn_part.toml --only lock,design,bench,mutants -j 4 --out $(CI)/attn_part
+
+ci-function-berwick_attn:
+	signoff run signoff/berwick_attn.toml --only lock,design,bench,mutants -j 5 --out $(CI)/berwick_attn
+
+ci-latency:
+	tests/latency/run.sh
+
+ci-layout: gds abstract $(PART)/placed.def $(TOP)/placed.def
+	signoff run signoff/attn_part.toml --early $(PART)/placed.def -j 4 --out $(CI)/early_attn_part
+	signoff run signoff/berwick_attn.toml --early $(TOP)/placed.def -j 4 --out $(CI)/early_berwick_attn
+	$(MAKE) check-floorplan
+
+# the README's picture of the routed top, made by this rule from the top's GDS
+PICTURE_HIDDEN = 1,2,3,7,10,11,12,13,16,17,18,19,20,21,25,80,85,88,90,97,98,100,235
+doc/images/berwick_attn.png: $(TOP_RESULTS)/6_final.gds flow/scripts/layout_picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd hide=$(PICTURE_HIDDEN) -r flow/scripts/layout_picture.py

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it, working concrete cases through it. A second
 round of cases on the plan followed. Each finding below held for the plan as
-it then stood. The fix is in the specification (doc/specification.rst) or the
-interface description (doc/interface.rst), and the bench run named covers it.
+it then stood. The fix is in "Berwick-ATTN specification" or "Berwick-ATTN
+interface", and the bench run named covers it.
 Bench runs are selected by the plusargs listed in design.json.
 
 .. list-table::
@@ -26,7 +26,7 @@ Bench runs are selected by the plusargs listed in design.json.
      - The engine counts the credits the fabric holds and the free slots not
        yet promised, and returns a credit in every cycle in which the first is
        below 16 and the second above 0.
-     - ``+test=long_step``: 12 tiles at full fill rate, fill stalls bounded
+     - ``+test=workload``: a 20-tile step at full fill rate, fill stalls bounded
    * - R2
      - Outlier lists stored as two words per token with 48 bits used need
        10.67 writes per 512-bit beat. Beats eight apart overwrite the staging
@@ -43,14 +43,14 @@ Bench runs are selected by the plusargs listed in design.json.
      - serious
      - Overwrite models of all four macros are used in every simulation and
        as the sign-off model.
-     - ``+test=back_to_back``: two steps of over eight tiles each
+     - ``+test=steps``: steps of 1,100, 1,030, 600 and 1 tokens back to back
    * - R4
      - A broadcast command bus with no partition index cannot give one
        partition its own token count or combine factor, so 600-token steps
        are wrong.
      - serious
      - The top drives each partition's ``cmd_*`` from registers of its own.
-     - ``+test=lengths``: 1, 600 and 1,100 tokens
+     - ``+test=steps``: 1, 600 and 1,100 tokens
    * - R5
      - Parking stopped the input registers and the clock-enable register
        too, so commands, fill beats and a core reset were lost while parked.
@@ -110,7 +110,7 @@ Bench runs are selected by the plusargs listed in design.json.
      - ``STEP_LEN`` feeds a one-entry pending slot, which the fill tracker
        takes at the step's first tile and keeps for the whole step; a write
        while one is pending gets ERROR.
-     - ``+test=lengths``: back-to-back steps with the next length written
+     - ``+test=steps``: back-to-back steps with the next length written
        during the previous step
    * - C2
      - Whether the fabric pads the last round was unstated: a 640-token step
@@ -120,7 +120,7 @@ Bench runs are selected by the plusargs listed in design.json.
      - A step sends exactly ``ceil(length / 128)`` tiles; partitions with no
        tile in the last round run with a count of 0, and the next step starts
        at partition 0.
-     - ``+test=lengths``
+     - ``+test=steps``
    * - C3
      - If the fabric's credit counter left reset after the engine's, it
        missed some of the 16 initial credits and the link ran short of
@@ -137,4 +137,4 @@ Bench runs are selected by the plusargs listed in design.json.
      - serious
      - A READ command reads one result beat, and is issued only against a
        reserved entry of a four-entry result buffer.
-     - ``+test=backpressure``
+     - ``+test=stress``: ``result_ready`` held low for 100 to 300 cycles

@@ -4,8 +4,7 @@ Berwick-ATTN interface
 The engine has three streams on ``core_clk`` (fill, query, results), an
 AHB-Lite subordinate on ``hclk`` and the scan ports. All ports are on the
 south edge of the die. The arithmetic that turns a query group and its KV
-tiles into a result group is in the specification (doc/specification.rst,
-"Berwick-ATTN specification").
+tiles into a result group is in "Berwick-ATTN specification".
 
 Ports
 -----

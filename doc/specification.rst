@@ -11,8 +11,7 @@ around a spine of top-level logic (``berwick_attn``). Its registers are on the
 500 MHz AHB clock ``hclk``.
 
 The ports, registers, transfer formats and the outcome of every conflict are
-given in the interface description (doc/interface.rst, "Berwick-ATTN
-interface"). This document gives the function, the bit-exact arithmetic, the
+given in "Berwick-ATTN interface". This document gives the function, the bit-exact arithmetic, the
 schedule, the partition boundary and the physical plan. The reference model
 (model/attn_model_pkg.sv) implements the arithmetic below bit for bit.
 
