@@ -55,5 +55,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# power over the sustained window of the workload run
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
