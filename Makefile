@@ -126,8 +126,41 @@ ci-layout: gds abstract $(PART)/placed.def $(TOP)/placed.def
 	signoff run signoff/attn_part.toml --early $(PART)/placed.def -j 4 --out $(CI)/early_attn_part
 	signoff run signoff/berwick_attn.toml --early $(TOP)/placed.def -j 4 --out $(CI)/early_berwick_attn
 	$(MAKE) check-floorplan
+	$(MAKE) eqcheck check-scan check-reset
 
 # the README's picture of the routed top, made by this rule from the top's GDS
 PICTURE_HIDDEN = 1,2,3,7,10,11,12,13,16,17,18,19,20,21,25,80,85,88,90,97,98,100,235
 doc/images/berwick_attn.png: $(TOP_RESULTS)/6_final.gds flow/scripts/layout_picture.py
 	klayout -zz -rd gds=$< -rd png=$@ -rd hide=$(PICTURE_HIDDEN) -r flow/scripts/layout_picture.py
+
+# flat timing of both levels, the partitions flat in the top, one mode and
+# corner a session; a negative slack fails unless tests/timing/known.txt names it
+TIMING = build/timing
+STA ?= sta -no_init -no_splash -threads 4 -exit
+FLAT_RUNS = func_slow func_fast shift_slow shift_fast
+
+.PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS))
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
+
+$(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%:
+	mkdir -p $(TIMING)
+	rm -f $(TIMING)/flat_$*.txt $(TIMING)/flat_$*.rpt
+	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	PART_RESULTS=$(PART_RESULTS) TOP_RESULTS=$(TOP_RESULTS) TOP_SDC=constraints/berwick_attn.sdc \
+	KNOWN=tests/timing/known.txt TIMING_DIR=$(TIMING) \
+	$(STA) tests/timing/flat_timing.tcl > $(TIMING)/flat_$*.log 2>&1; \
+	status=$$?; cat $(TIMING)/flat_$*.txt 2> /dev/null; grep -v "^Warning" $(TIMING)/flat_$*.log | tail -n 1; exit $$status
+
+# SLVT share of each level's final netlist
+.PHONY: check-vt
+check-vt:
+	tests/timing/vt_share.py attn_part $(PART_RESULTS)/6_final.v berwick_attn $(TOP_RESULTS)/6_final.v
+
+# the bus plan's routes and layers, from the routed top
+.PHONY: bus-routes
+bus-routes: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(TIMING)
+	DEF=$< PARTITION_LEF=$(PART)/views/attn_part.lef $(OPENROAD) flow/scripts/bus_routes.tcl > $(TIMING)/bus_routes.log 2>&1 || (tail -5 $(TIMING)/bus_routes.log; false)
+	grep -v "^\[" $(TIMING)/bus_routes.log | sed -n '/^layers/,$$p' | tee $(TIMING)/bus_routes.txt
+
+include tools/checks.mk
