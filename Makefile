@@ -110,8 +110,14 @@ clean:
 # signoff/pending fails the run.
 CI = build/ci
 
-.PHONY: ci ci-function-attn_part ci-function-berwick_attn ci-latency ci-layout
-ci: ci-function-attn_part ci-function-berwick_attn ci-latency ci-layout
+.PHONY: ci ci-function-attn_part ci-function-berwick_attn ci-latency ci-layout ci-layout-serial
+ci:
+	$(MAKE) -j4 ci-function-attn_part ci-function-berwick_attn ci-latency ci-layout-serial
+
+# the layout's stages follow each other, and the top's synthesis needs the
+# partition's views
+ci-layout-serial:
+	$(MAKE) -j1 ci-layout
 
 ci-function-attn_part:
 	signoff run signoff/attn_part.toml --only lock,design,bench,mutants -j 4 --out $(CI)/attn_part
