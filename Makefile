@@ -110,9 +110,13 @@ clean:
 # signoff/pending fails the run.
 CI = build/ci
 
-.PHONY: ci ci-function-attn_part ci-function-berwick_attn ci-latency ci-layout ci-layout-serial
+.PHONY: ci ci-function ci-function-attn_part ci-function-berwick_attn ci-latency ci-layout ci-layout-serial
 ci:
-	$(MAKE) -j4 ci-function-attn_part ci-function-berwick_attn ci-latency ci-layout-serial
+	$(MAKE) -j3 ci-function ci-latency ci-layout-serial
+
+# one sign-off run at a time: two at once clash over their working files
+ci-function:
+	$(MAKE) -j1 ci-function-attn_part ci-function-berwick_attn
 
 # the layout's stages follow each other, and the top's synthesis needs the
 # partition's views
