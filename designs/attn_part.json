@@ -68,7 +68,9 @@
       "+test=park +seed=4",
       "+test=core_reset +seed=5",
       "+test=ahb_reset +seed=6",
-      "+test=stress +seed=7"
+      "+test=stress +seed=7",
+      "+test=mirror +seed=8",
+      "+test=ranges +seed=9"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

@@ -625,10 +625,207 @@ module berwick_attn_tb;
       step.tiles[step.tile_count() - 1].outliers[(length - 1) % TOKENS][95:72] = SINK;
 
     step.compute();
+    check_accuracy(step);
+    return step;
+  endfunction
+
+  function automatic void check_accuracy(attn_step step);
+    int worst_head;
+    real error;
+
     step.compute_reference();
     error = step.worst_error(worst_head);
     if (error > 0.02)
       fail($sformatf("model differs from the float64 attention by %0.2f%% of head %0d's largest output", 100.0 * error, worst_head));
+  endfunction
+
+  // +-count * 2^scale, exact for counts of 1 to 255
+  function automatic bf16_t bf16_exact(bit negative, int count, int scale);
+    int top;
+
+    top = 7;
+    while (((count >> top) & 1) == 0)
+      top--;
+    return {negative, 8'(127 + scale + top), 7'(count << (7 - top))};
+  endfunction
+
+  localparam int MAXIMUM = 0;
+  localparam int TIE = 1;
+  localparam int LOOSE = 2;
+  localparam int FILLER = 3;
+
+  // scores from the outlier terms alone, in units U = 2^(126 - Eq), 1/128 of a score for a head
+  // whose exponent is Eq and whose codes at the four channels are 64; only the sticky bit of
+  // the final add sets a maximum's last bit, after a normalizing subtraction for u = 0
+  //   maximum  2^11 + 8u + 2^-12, or 2^11 - 2^-13 for u = 0
+  //   tie      the maximum less 2n + 1, half a step of exp2fix below it
+  //   loose    2^11 + 8u - 128 sigma
+  //   filler   2^11 - 128 sigma
+  function automatic logic [95:0] score_list(int role, int exponent, int channel [4], int u, int n);
+    logic [95:0] list;
+
+    list = '0;
+    list[23:0] = {1'b1, 7'(channel[0]), bf16_exact(0, 1, 131 - exponent)};
+    if (role != FILLER && u != 0)
+      list[47:24] = {1'b1, 7'(channel[1]), bf16_exact(0, u, 123 - exponent)};
+    case (role)
+      MAXIMUM: begin
+        if (u == 0) begin
+          list[71:48] = {1'b1, 7'(channel[2]), bf16_exact(1, 3, 106 - exponent)};
+          list[95:72] = {1'b1, 7'(channel[3]), bf16_exact(0, 1, 96 - exponent)};
+        end else begin
+          list[71:48] = {1'b1, 7'(channel[2]), bf16_exact(0, 1, 107 - exponent)};
+          list[95:72] = {1'b1, 7'(channel[3]), bf16_exact(0, 1, 102 - exponent)};
+        end
+      end
+      TIE: begin
+        list[71:48] = {1'b1, 7'(channel[2]), u == 0 ? bf16_exact(1, 1, 107 - exponent) : bf16_exact(0, 1, 108 - exponent)};
+        list[95:72] = {1'b1, 7'(channel[3]), bf16_exact(1, 2*n + 1, 120 - exponent)};
+      end
+      default:
+        list[95:72] = {1'b1, 7'(channel[3]), bf16_exact(1, n, 127 - exponent)};
+    endcase
+    return list;
+  endfunction
+
+  // u_part0 and u_part1 get tiles that differ only in their value codes, mirrored about a zero
+  // point of 7.5 on three dimensions in four, and in the zero points of a few loose tokens, so
+  // those outputs nearly cancel and show a one-ulp difference between the two partitions; each
+  // later round raises their maximum, u_part2 and u_part3 get fillers whose combine factor is 0,
+  // and the odd heads' other exponents scale all their scores
+  function automatic attn_step make_mirror_step();
+    attn_step step;
+    attn_tile first;
+    attn_tile second;
+    int exponent;
+    int offset [HEADS] = '{0, -1, 0, 1, 0, 2, 0, -2};
+    int channel [4];
+    int role [TOKENS];
+    int tie [TOKENS];
+    int sigma [TOKENS];
+    int u;
+
+    step = new();
+    step.length = 10 * TOKENS;
+    exponent = $urandom_range(126, 124);
+    channel[0] = $urandom_range(DIMS - 1);
+    for (int i = 1; i < 4; i++)
+      channel[i] = (channel[i-1] + $urandom_range(40, 1)) % DIMS;
+    for (int h = 0; h < HEADS; h++)
+      for (int d = 0; d < DIMS; d++)
+        step.query[8*h + d/16][16*(d%16) +: 16] = random_bf16(exponent + offset[h] - 4, exponent + offset[h], 1);
+    for (int h = 0; h < HEADS; h++)
+      foreach (channel[i])
+        step.query[8*h + channel[i]/16][16*(channel[i]%16) +: 16] = {1'b0, 8'(exponent + offset[h]), 7'd0};
+
+    u = 0;
+    for (int j = 0; j < step.tile_count(); j++) begin
+      if (j % 4 >= 2) begin
+        first = make_tile(FEW_OUTLIERS);
+        for (int t = 0; t < TOKENS; t++) begin
+          for (int d = 0; d < DIMS; d++)
+            first.key[t][d] = 4'd0;
+          first.scales[t][31:0] = {16'd0, random_bf16(120, 122, 0)};
+          first.outliers[t] = score_list(FILLER, exponent, channel, 0, $urandom_range(200, 150));
+        end
+        step.tiles.push_back(first);
+        continue;
+      end
+      if (j % 4 == 1)
+        continue;
+
+      for (int t = 0; t < TOKENS; t++) begin
+        role[t] = TIE;
+        tie[t] = $urandom_range(127);
+        sigma[t] = $urandom_range(9, 7);
+      end
+      role[$urandom_range(TOKENS - 1)] = MAXIMUM;
+      for (int i = 0; i < 4; i++)
+        role[$urandom_range(TOKENS - 1)] = LOOSE;
+      if (j > 0)
+        u += $urandom_range(100, 8);
+
+      first = new();
+      second = new();
+      for (int t = 0; t < TOKENS; t++) begin
+        first.outliers[t] = score_list(role[t], exponent, channel, u, role[t] == LOOSE ? sigma[t] : tie[t]);
+        first.scales[t] = {16'h40F0, random_bf16(120, 122, 0), 16'd0, random_bf16(120, 122, 0)};
+        second.outliers[t] = first.outliers[t];
+        second.scales[t] = first.scales[t];
+        if (role[t] == LOOSE)
+          second.scales[t][63:48] = $urandom_range(1) ? 16'h40F1 : 16'h40EF;
+        for (int d = 0; d < DIMS; d++) begin
+          first.key[t][d] = 4'd0;
+          second.key[t][d] = 4'd0;
+          first.value[t][d] = 4'($urandom);
+          second.value[t][d] = d % 4 == 0 ? 4'($urandom) : 4'd15 - first.value[t][d];
+        end
+      end
+      step.tiles.push_back(first);
+      step.tiles.push_back(second);
+    end
+
+    step.compute();
+    check_accuracy(step);
+    return step;
+  endfunction
+
+  // scores near 144 from one outlier channel, two higher each round, so that m and the stored
+  // scores are large and later tiles mostly raise m; value codes low, high or at the token's
+  // zero point by dimension, and zero points from 0.5 to 16; these ranges are outside the
+  // accuracy bound, so only the bit-exact model is checked
+  function automatic attn_step make_wide_step(int length);
+    attn_step step;
+    attn_tile tile;
+    int anchor;
+    int pattern [DIMS];
+    int level;
+    int near;
+    logic [23:0] entry;
+    bf16_t zero;
+
+    step = new();
+    step.length = length;
+    anchor = $urandom_range(DIMS - 1);
+    for (int n = 0; n < 16 * QUERY_BEATS; n++)
+      step.query[n/16][16*(n%16) +: 16] = random_bf16(123, 127, 1);
+    for (int h = 0; h < HEADS; h++)
+      step.query[8*h + anchor/16][16*(anchor%16) +: 16] = {1'b0, 8'd127, 7'd127};
+
+    for (int j = 0; j < step.tile_count(); j++) begin
+      tile = new();
+      foreach (pattern[d])
+        pattern[d] = $urandom_range(3);
+      for (int t = 0; t < TOKENS; t++) begin
+        zero = $urandom_range(1) ? bf16_exact(0, $urandom_range(14, 1), 0) : random_bf16(126, 130, 0);
+        level = int'(bf16_real(zero) + 0.5);
+        tile.scales[t] = {zero, random_bf16(119, 123, 0), zero_point(), random_bf16(122, 123, 0)};
+        for (int d = 0; d < DIMS; d++) begin
+          tile.key[t][d] = 4'($urandom);
+          case (pattern[d])
+            0: tile.value[t][d] = 4'($urandom);
+            1: tile.value[t][d] = 4'($urandom_range(3));
+            2: tile.value[t][d] = 4'($urandom_range(15, 12));
+            default: begin
+              near = level;
+              if ($urandom_range(3) == 0)
+                near += $urandom_range(1) ? 1 : -1;
+              tile.value[t][d] = 4'(near < 0 ? 0 : (near > 15 ? 15 : near));
+            end
+          endcase
+        end
+        tile.outliers[t][23:0] = {1'b1, 7'(anchor), bf16_exact(0, 142 + 2*(j/4) + $urandom_range(4), -1)};
+        for (int i = 1; i < 4; i++) begin
+          entry = {1'b0, 7'($urandom), random_bf16(123, 126, 1)};
+          if ($urandom_range(5) == 0)
+            entry[23] = 1'b1;
+          tile.outliers[t][24*i +: 24] = entry;
+        end
+      end
+      step.tiles.push_back(tile);
+    end
+
+    step.compute();
     return step;
   endfunction
 
@@ -1005,6 +1202,31 @@ module berwick_attn_tb;
     finish_test();
   endtask
 
+  task automatic test_mirror();
+    attn_step step;
+
+    reset_all();
+    step = make_mirror_step();
+    queue_step(step);
+    write_length(step);
+    wait_results();
+    finish_test();
+  endtask
+
+  task automatic test_ranges();
+    attn_step steps [2];
+
+    reset_all();
+    steps[0] = make_wide_step(12 * TOKENS);
+    steps[1] = make_wide_step($urandom_range(900, 520));
+    foreach (steps[i])
+      queue_step(steps[i]);
+    foreach (steps[i])
+      write_length(steps[i]);
+    wait_results();
+    finish_test();
+  endtask
+
   initial begin
     #0.05;
     case (test_name)
@@ -1015,6 +1237,8 @@ module berwick_attn_tb;
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
       "stress": test_stress();
+      "mirror": test_mirror();
+      "ranges": test_ranges();
       default: fail({"unknown test ", test_name});
     endcase
   end
