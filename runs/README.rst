@@ -130,3 +130,14 @@ the synthesis estimate. Cells exclude taps and fill.
      - 0
      - 54,390
      - First layout
+   * - Whole sign-off
+     - 209d5ed
+     - attn_part
+     - sign-off (22 checks passed)
+     - +3.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 129,712
+     - Partition sign-off
