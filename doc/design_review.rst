@@ -129,8 +129,11 @@ Bench runs are selected by the plusargs listed in design.json.
      - The engine returns its first credit no earlier than 16 cycles after
        ``core_rst_n`` is released, and the fabric's side must leave reset
        within that time.
-     - ``+test=core_reset``: the fabric model releases its side 12 cycles
-       late
+     - Every bench run fails a credit within 16 cycles of a core reset's
+       release. The first credit came 28 cycles after release in
+       ``+test=core_reset``: a length must first cross from ``hclk``, so the
+       hold is a guarantee that does not rest on that path's timing, and the
+       run still passes with the hold taken out of the RTL.
    * - C4
      - Results had no back-pressure path to the partitions: during a stall
        the readout streamed on and overwrote results.

@@ -163,6 +163,16 @@ module berwick_attn_tb;
   int stall_limit = 0;
   int longest_stall = 0;
   int credit_run = 0;
+
+  // a fabric that leaves reset up to 16 cycles after the engine must see every credit
+  longint release_cycle = 0;
+
+  always @(posedge core_rst_n)
+    release_cycle = cycle;
+
+  always @(posedge core_clk)
+    if (core_rst_n && fill_credit === 1'b1 && cycle - release_cycle < 16)
+      fail($sformatf("fill_credit %0d cycles after core reset release, before the fabric may be out of reset", cycle - release_cycle));
   longint resume_cycles [$];
   realtime resume_times [$];
 
