@@ -70,9 +70,15 @@ set stream_outputs {fill_credit query_ready result_valid result_last result_data
 set bus_inputs {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}
 set bus_outputs {ahb_hreadyout ahb_hresp ahb_hrdata*}
 
+# core_rst_n asserts asynchronously in either mode: it clears the reset
+# synchronizers and forces the stream handshakes low at once, so its paths
+# are bounded by one core period instead of a clock edge.
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
 if {$mode eq "shift"} {
     # shift mode: every port within 30% of the shift period
-    set core_inputs [get_ports [concat $stream_inputs core_rst_n scan_en $core_scan_in]]
+    set core_inputs [get_ports [concat $stream_inputs scan_en $core_scan_in]]
     set_input_delay {*}$core_outside -max 3000 $core_inputs
     set_input_delay {*}$core_outside -min 0 $core_inputs
     set core_outputs [get_ports [concat $stream_outputs $core_scan_out]]
@@ -85,12 +91,6 @@ if {$mode eq "shift"} {
     set_output_delay {*}$bus_outside -max 3000 $bus_outputs
     set_output_delay {*}$bus_outside -min 0 $bus_outputs
 } else {
-    # core_rst_n asserts asynchronously: it clears the reset synchronizers and
-    # forces the stream handshakes low at once, so its paths are bounded by one
-    # core period instead of a clock edge.
-    set_max_delay 740.7 -ignore_clock_latency -from [get_ports core_rst_n]
-    set_false_path -hold -from [get_ports core_rst_n]
-
     # fill, query and result streams
     set_input_delay {*}$core_outside -max 300 [get_ports $stream_inputs]
     set_input_delay {*}$core_outside -min 0 [get_ports $stream_inputs]
