@@ -141,3 +141,14 @@ the synthesis estimate. Cells exclude taps and fill.
      - 0
      - 129,712
      - Partition sign-off
+   * - Whole sign-off, stopped at 16 min
+     - 209d5ed
+     - berwick_attn
+     - sign-off (partial)
+     - met in func
+     - 0 in func
+     - met in func
+     - 0
+     -
+     - 54,390
+     - Top sign-off, first attempt
