@@ -152,3 +152,14 @@ the synthesis estimate. Cells exclude taps and fill.
      -
      - 54,390
      - Top sign-off, first attempt
+   * - Flat timing, func at SS
+     - 6b7c834
+     - both, flat
+     - routed, router parasitics
+     - -8.27
+     - -121.62
+     - -1.22
+     - 0
+     - 0
+     - 184,102
+     - Flat timing of the first layout
