@@ -5,9 +5,9 @@ EQUIVALENCE = tclsh tools/equivalence.tcl
 PART_NETLIST ?= $(PART_RESULTS)/6_final.v
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
-.PHONY: eqcheck eqcheck-attn_part eqcheck-berwick_attn eqcheck-synth eqcheck-synth-attn_part eqcheck-synth-berwick_attn
-eqcheck: eqcheck-attn_part eqcheck-berwick_attn
-eqcheck-synth: eqcheck-synth-attn_part eqcheck-synth-berwick_attn
+.PHONY: check-equivalence check-equivalence-attn_part check-equivalence-berwick_attn check-equivalence-synth check-equivalence-synth-attn_part check-equivalence-synth-berwick_attn
+check-equivalence: check-equivalence-attn_part check-equivalence-berwick_attn
+check-equivalence-synth: check-equivalence-synth-attn_part check-equivalence-synth-berwick_attn
 
 part_equivalence = $(EQUIVALENCE) level=attn_part netlist=$(1) stages=$(PART)/synth/stages \
 	clocks=core_clk work=$(CHECKS)/equivalence/$(2) -- $(PART_RTL)
@@ -19,13 +19,13 @@ top_equivalence = $(EQUIVALENCE) level=berwick_attn netlist=$(1) stages=$(TOP)/s
 	"clocks=core_clk hclk" blackbox=attn_part view=$(PART)/views/attn_part_slow.lib golden_x=dont_care \
 	work=$(CHECKS)/equivalence/$(2) -- $(TOP_RTL)
 
-eqcheck-attn_part:
+check-equivalence-attn_part:
 	$(call part_equivalence,$(PART_NETLIST),attn_part)
-eqcheck-berwick_attn:
+check-equivalence-berwick_attn:
 	$(call top_equivalence,$(TOP_NETLIST),berwick_attn)
-eqcheck-synth-attn_part:
+check-equivalence-synth-attn_part:
 	$(call part_equivalence,$(PART)/synth/attn_part.v,attn_part_synth)
-eqcheck-synth-berwick_attn:
+check-equivalence-synth-berwick_attn:
 	$(call top_equivalence,$(TOP)/synth/berwick_attn.v,berwick_attn_synth)
 
 # four-state reset simulation of the top RTL from an unknown start
@@ -73,3 +73,117 @@ check-scan-berwick_attn: $(CHECKS)/scan/thresholds.v
 		|| (grep -v warning: $(CHECKS)/scan/berwick_attn.log | head -40; false)
 	grep "^scan: " $(CHECKS)/scan/berwick_attn.log
 	grep -q "^scan: 20 chains pass" $(CHECKS)/scan/berwick_attn.log
+
+# Latency bench on the final netlists, with the partition's netlist under the
+# top's. NETLIST moves the bench's probes to flop and macro pins that survive
+# in the netlists.
+LATENCY_FINAL = $(CURDIR)/build/latency_final
+LATENCY_NETLIST_PART ?= $(PART_RESULTS)/6_final.v
+LATENCY_NETLIST_TOP ?= $(TOP_RESULTS)/6_final.v
+LATENCY_PLUSARGS ?=
+
+.PHONY: check-latency-final
+
+$(LATENCY_FINAL)/thresholds.v: tests/scan/threshold_cells.tcl $(CELL_MODELS)
+	mkdir -p $(LATENCY_FINAL)
+	tclsh tests/scan/threshold_cells.tcl $@ $(CELL_MODELS)
+
+check-latency-final: $(LATENCY_FINAL)/thresholds.v
+	$(SIMULATE) -nospecify --threads 4 --build-threads 4 +define+NETLIST --top latency_tb \
+		$(CELL_MODELS) $< $(MACRO_MODELS) $(LATENCY_NETLIST_PART) $(LATENCY_NETLIST_TOP) \
+		model/attn_model_pkg.sv tests/latency/latency_tb.sv $(LATENCY_PLUSARGS) \
+		> $(LATENCY_FINAL)/latency.log 2>&1 \
+		|| (grep -v warning: $(LATENCY_FINAL)/latency.log | head -40; false)
+	grep "^latency " $(LATENCY_FINAL)/latency.log
+	test $$(grep -c "^latency [a-z]* [0-9]*, bound [0-9]*$$" $(LATENCY_FINAL)/latency.log) -eq 4
+	grep -q "^BENCH PASS" $(LATENCY_FINAL)/latency.log
+
+# Idle against full-load standard-cell power at TT, per level. The workload
+# run on the final netlists gives the sustained and parked windows. Each
+# window is run again with its activity recorded, which is then copied onto
+# cell pins and read by the timing analyzer for each level on its own.
+POWER = $(CURDIR)/build/power
+POWER_PART ?= $(PART)
+POWER_TOP ?= $(TOP)
+POWER_PART_RESULTS = $(POWER_PART)/results/asap7/attn_part/base
+POWER_TOP_RESULTS = $(POWER_TOP)/results/asap7/berwick_attn/base
+POWER_NETLISTS = $(POWER_PART_RESULTS)/6_final.v $(POWER_TOP_RESULTS)/6_final.v
+POWER_WINDOWS = busy idle
+PARTITIONS = u_part0 u_part1 u_part2 u_part3
+POWER_ANALYZE = sta -no_init -no_splash -threads 1 -exit
+
+# two simulations side by side, two threads each
+POWER_SIMULATE = $(SIMULATE) -nospecify --threads 2 --build-threads 2 --top berwick_attn_tb \
+	$(CELL_MODELS) $(POWER)/thresholds.v $(MACRO_MODELS) $(POWER_NETLISTS) \
+	model/attn_model_pkg.sv tb/berwick_attn_tb.sv +test=workload +seed=1
+
+.PHONY: check-idle-power power-results
+check-idle-power:
+	$(MAKE) -j4 power-results
+	tests/power/idle_power.py table $(POWER)/berwick_attn.txt $(addprefix $(POWER)/,$(addsuffix .txt,$(PARTITIONS))) \
+		> $(POWER)/table.txt; status=$$?; cat $(POWER)/table.txt; exit $$status
+
+power-results: $(POWER)/berwick_attn.txt $(addprefix $(POWER)/,$(addsuffix .txt,$(PARTITIONS)))
+
+# the layout read last, so that another layout's results are not kept
+$(POWER)/layout.txt: FORCE
+	mkdir -p $(POWER)
+	echo "$(POWER_PART_RESULTS) $(POWER_TOP_RESULTS)" | cmp -s - $@ || echo "$(POWER_PART_RESULTS) $(POWER_TOP_RESULTS)" > $@
+FORCE:
+
+$(POWER)/thresholds.v: tests/scan/threshold_cells.tcl $(CELL_MODELS)
+	mkdir -p $(POWER)
+	tclsh tests/scan/threshold_cells.tcl $@ $(CELL_MODELS)
+
+# windows
+$(POWER)/windows.txt: $(POWER)/layout.txt $(POWER)/thresholds.v $(POWER_NETLISTS) $(MACRO_MODELS) \
+		model/attn_model_pkg.sv tb/berwick_attn_tb.sv tests/power/idle_power.py
+	rm -f $@
+	$(POWER_SIMULATE) > $(POWER)/workload.log 2>&1 || (grep -v warning: $(POWER)/workload.log | tail -20; false)
+	grep "^FIGURE" $(POWER)/workload.log
+	tests/power/idle_power.py windows $(POWER)/workload.log > $@.part
+	mv $@.part $@
+
+# one file a window, rewritten only when it changes
+$(POWER)/%/window.txt: $(POWER)/windows.txt
+	mkdir -p $(POWER)/$*
+	grep "^$* " $< | cmp -s - $@ || grep "^$* " $< > $@
+
+# A window's run is cut off at the window's end, which the simulator reports
+# as a time-out and exit 1, so its status file is read instead.
+$(POWER)/%/activity.saif: $(POWER)/%/window.txt
+	rm -f $@ $(POWER)/$*/status.txt
+	set -- $$(cat $<) && test $$# -eq 3 && \
+	$(POWER_SIMULATE) --activity $@.part --activity-scope berwick_attn_tb.dut --activity-from $$2 -timeout $$3 \
+		--status $(POWER)/$*/status.txt --status-ended > $(POWER)/$*/simulation.log 2>&1; \
+	if ! grep -q "^timeout " $(POWER)/$*/status.txt || grep -q "BENCH FAIL" $(POWER)/$*/simulation.log; then \
+		grep -v warning: $(POWER)/$*/simulation.log | tail -20; cat $(POWER)/$*/status.txt; exit 1; fi
+	mv $@.part $@
+
+# activity by cell pin, one file a level and window
+define power_pins
+$(POWER)/$(1)/berwick_attn.saif: $(POWER)/$(1)/activity.saif tests/power/pin_activity.py
+	tests/power/pin_activity.py $(POWER_TOP_RESULTS)/6_final.v $$< berwick_attn_tb/dut $$@
+$(POWER)/$(1)/u_part%.saif: $(POWER)/$(1)/activity.saif tests/power/pin_activity.py
+	tests/power/pin_activity.py $(POWER_PART_RESULTS)/6_final.v $$< berwick_attn_tb/dut/u_part$$* $$@
+endef
+$(foreach window,$(POWER_WINDOWS),$(eval $(call power_pins,$(window))))
+
+.SECONDARY: $(foreach window,$(POWER_WINDOWS),$(addprefix $(POWER)/$(window)/,window.txt activity.saif berwick_attn.saif $(addsuffix .saif,$(PARTITIONS))))
+
+power_activities = $(foreach window,$(POWER_WINDOWS),$(window) $(1) $(2) $(POWER)/$(window)/$(1).saif)
+
+$(POWER)/berwick_attn.txt: $(foreach window,$(POWER_WINDOWS),$(POWER)/$(window)/berwick_attn.saif) tests/power/level_power.tcl \
+		$(POWER_TOP_RESULTS)/6_final.spef constraints/berwick_attn.sdc $(POWER_PART)/views/attn_part_typical.lib
+	LEVEL=berwick_attn NETLIST=$(POWER_TOP_RESULTS)/6_final.v SPEF=$(POWER_TOP_RESULTS)/6_final.spef \
+	SDC=constraints/berwick_attn.sdc PARTITION_LIB=$(POWER_PART)/views/attn_part_typical.lib \
+	ACTIVITIES="$(call power_activities,berwick_attn,berwick_attn_tb/dut)" RESULT=$@ \
+	$(POWER_ANALYZE) tests/power/level_power.tcl > $(POWER)/berwick_attn.log 2>&1 \
+		|| (grep -v "^Warning" $(POWER)/berwick_attn.log | tail -5; false)
+
+$(POWER)/u_part%.txt: $(foreach window,$(POWER_WINDOWS),$(POWER)/$(window)/u_part%.saif) tests/power/level_power.tcl \
+		$(POWER_PART_RESULTS)/6_final.spef constraints/attn_part.sdc
+	LEVEL=attn_part NETLIST=$(POWER_PART_RESULTS)/6_final.v SPEF=$(POWER_PART_RESULTS)/6_final.spef \
+	SDC=constraints/attn_part.sdc ACTIVITIES="$(call power_activities,u_part$*,berwick_attn_tb/dut/u_part$*)" RESULT=$@ \
+	$(POWER_ANALYZE) tests/power/level_power.tcl > $(POWER)/u_part$*.log 2>&1 \
+		|| (grep -v "^Warning" $(POWER)/u_part$*.log | tail -5; false)
