@@ -56,9 +56,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export PRE_CTS_TCL = $(SCRIPTS)/clock_tree_before.tcl
 export POST_CTS_TCL = $(SCRIPTS)/clock_tree_after.tcl
-# flat timing reads hold inside a block a few ps worse than the block alone
-export HOLD_SLACK_MARGIN = 5
+# Detailed routing took 13 ps of setup and 12 ps of hold from the global
+# route's estimate, and flat timing reads hold inside a block a few ps worse
+# than the block alone.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 12
 
 # routing: M1 to M6, M7 and above belong to the top
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# Repair on the routed and extracted design. Sign-off read the hold of the
+# spine inputs 8 ps worse than the flow, so hold gets the larger margin.
+export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/route_repair.tcl
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 12

@@ -60,10 +60,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export PRE_CTS_TCL = $(SCRIPTS)/clock_tree_before.tcl
 export POST_CTS_TCL = $(SCRIPTS)/clock_tree_after.tcl
-# flat timing reads hold inside a block a few ps worse than the block alone
+# Detailed routing took up to 9 ps of setup from the global route's
+# estimate, on the long chain outputs to the south edge.
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 5
 
 # routing: M1 to M7, over the partitions M7 alone; M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# repair on the routed and extracted design, with a little margin for the
+# difference between the flow's extraction and sign-off's
+export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/route_repair.tcl
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 5
 export PRE_FINAL_REPORT_TCL = $(SCRIPTS)/top_final.tcl

@@ -1,3 +1,7 @@
+# The platform takes clock wires at 51 ohm/um, where M5 has 19, so the tree
+# builder would add levels of buffers that the routed tree does not need.
+set_wire_rc -clock -layer M5
+
 # The tree builder would give the memories a tree of their own, clocked well
 # ahead of the registers. Each memory's clock pin is taken off now and hung
 # after the tree on the leaf net of the nearest register of its clock.

@@ -15,8 +15,11 @@ proc add_buffer {name input output port} {
 }
 
 # A clock's scan flops are cut into bands of equal count from south to north,
-# one for each of its chains, and each band is walked in strips of 5 um that
-# turn at every end, so each link is short. lsort keeps the order of equals.
+# one for each of its chains. Each band is cut into strips of 5 um, and the
+# chain walks out along every second strip from the band's end nearer its
+# ports and back along the others, turning at every strip's end: each link is
+# short, and the chain's first and last flops both lie near its ports, so the
+# scan input and output wires stay short. lsort keeps the order of equals.
 foreach {clock chains} $::env(SCAN_CHAINS) {
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
@@ -34,24 +37,42 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
         set chain [lindex $chains $band]
         set first [expr {$band * $count / $bands}]
         set last [expr {($band + 1) * $count / $bands - 1}]
-        set order {}
+        set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+        set pin_x [$pin xMin]
+        set pin_y [$pin yMin]
+
+        # the band's strips, from the end nearer the ports
+        set strips [dict create]
         foreach flop [lrange $flops $first $last] {
             lassign $flop inst x y
-            set row [expr {int($y / $strip)}]
-            lappend order [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+            dict lappend strips [expr {int($y / $strip)}] [list $inst [expr {abs($x - $pin_x)}]]
         }
-        set order [lsort -integer -index 1 $order]
-        set order [lsort -integer -index 2 $order]
+        set rows [lsort -integer [dict keys $strips]]
+        if {abs([lindex $rows 0] * $strip - $pin_y) > abs([lindex $rows end] * $strip - $pin_y)} {
+            set rows [lreverse $rows]
+        }
+        set out {}
+        set back {}
+        for {set i 0} {$i < [llength $rows]} {incr i} {
+            if {$i % 2} { lappend back [lindex $rows $i] } else { lappend out [lindex $rows $i] }
+        }
+        set visits [concat $out [lreverse $back]]
 
-        # the chain ends at the end of its band nearer its output pin
-        set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-        set gaps {}
-        foreach end [list [lindex $order 0 0] [lindex $order end 0]] {
-            lassign [$end getLocation] x y
-            lappend gaps [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
-        }
-        if {[lindex $gaps 0] < [lindex $gaps 1]} {
-            set order [lreverse $order]
+        # outward strips start at the ports' side and alternate; the return
+        # strips alternate so that the last one ends at the ports' side
+        set order {}
+        set strip_count [llength $visits]
+        for {set k 0} {$k < $strip_count} {incr k} {
+            if {$k < [llength $out]} {
+                set away [expr {$k % 2 == 0}]
+            } else {
+                set away [expr {($strip_count - 1 - $k) % 2 == 1}]
+            }
+            set walk [lsort -integer -index 1 [dict get $strips [lindex $visits $k]]]
+            if {!$away} {
+                set walk [lreverse $walk]
+            }
+            lappend order {*}$walk
         }
 
         # scan input through a port buffer

@@ -1,0 +1,6 @@
+# The last few setup and hold misses appear only once the wires are routed
+# and extracted, so they are repaired on the routed design, with the router
+# called again on the nets that change.
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args $::all_args
