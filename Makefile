@@ -11,8 +11,8 @@ TOP = $(BUILD)/berwick_attn
 PART_RESULTS = $(PART)/results/asap7/attn_part/base
 TOP_RESULTS = $(TOP)/results/asap7/berwick_attn/base
 
-# the partition's abstract is written from its database after the clock tree
-ABSTRACT_STAGE ?= 4_cts
+# the partition's abstract is written from its routed database and its parasitics
+ABSTRACT_STAGE ?= 6_final
 PART_VIEWS = $(PART)/views/attn_part.lef \
 	$(foreach corner,slow typical fast,$(PART)/views/attn_part_$(corner).lib)
 
@@ -46,6 +46,9 @@ $(PART_RESULTS)/%.odb: $(PART)/synth/attn_part.v
 	$(call layout,attn_part) $@
 $(TOP_RESULTS)/%.odb: $(TOP)/synth/berwick_attn.v
 	$(call layout,berwick_attn) $@
+# the routed database comes with the final report
+$(PART_RESULTS)/6_final.odb: $(PART)/synth/attn_part.v
+	$(call layout,attn_part) finish
 
 # the stages of each level
 define level_stages
@@ -124,10 +127,10 @@ ci-layout-serial:
 	$(MAKE) -j1 ci-layout
 
 ci-function-attn_part:
-	signoff run signoff/attn_part.toml --only lock,design,bench,mutants -j 4 --out $(CI)/attn_part
+	signoff run signoff/attn_part.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/attn_part
 
 ci-function-berwick_attn:
-	signoff run signoff/berwick_attn.toml --only lock,design,bench,mutants -j 5 --out $(CI)/berwick_attn
+	signoff run signoff/berwick_attn.toml --only lock,design,bench,mutants,coverage -j 5 --out $(CI)/berwick_attn
 
 ci-latency:
 	tests/latency/run.sh
@@ -136,7 +139,25 @@ ci-layout: gds abstract $(PART)/placed.def $(TOP)/placed.def
 	signoff run signoff/attn_part.toml --early $(PART)/placed.def -j 4 --out $(CI)/early_attn_part
 	signoff run signoff/berwick_attn.toml --early $(TOP)/placed.def -j 4 --out $(CI)/early_berwick_attn
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck check-scan check-reset
+	$(MAKE) check-flow check-equivalence check-scan check-reset check-latency-final
+
+# Sign-off: both levels from a clean checkout to GDS, the sign-off command on
+# each, one whole run at a time, then the project's own checks. Every part
+# runs, and the target fails if any part failed.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS = check-floorplan check-flow check-equivalence check-scan check-reset check-flat-timing check-vt \
+	check-clocks check-latency-final check-ir-sum
+
+.PHONY: signoff signoff-attn_part signoff-berwick_attn own-checks
+signoff:
+	$(MAKE) all abstract
+	$(MAKE) -k -j1 signoff-attn_part signoff-berwick_attn own-checks
+
+signoff-attn_part signoff-berwick_attn: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+own-checks:
+	$(MAKE) -k -j1 $(OWN_CHECKS)
 
 # the README's picture of the routed top, made by this rule from the top's GDS
 PICTURE_HIDDEN = 1,2,3,7,10,11,12,13,16,17,18,19,20,21,25,80,85,88,90,97,98,100,235
@@ -174,3 +195,58 @@ bus-routes: $(TOP_RESULTS)/6_final.def
 	grep -v "^\[" $(TIMING)/bus_routes.log | sed -n '/^layers/,$$p' | tee $(TIMING)/bus_routes.txt
 
 include tools/checks.mk
+
+# the flow's own results at each level: constraints that match nothing,
+# unconstrained endpoints, macros, supplies, unrouted nets, and router
+# violations or negative slack that the pending list does not name
+.PHONY: check-flow check-flow-attn_part check-flow-berwick_attn
+check-flow: check-flow-attn_part check-flow-berwick_attn
+check-flow-attn_part check-flow-berwick_attn: check-flow-%:
+	mkdir -p $(CHECKS)
+	SIGNOFF_MODE=func $(call layout,$*) PENDING=$(CURDIR)/signoff/pending RUN_SCRIPT=$(CURDIR)/tests/flow/check_results.tcl \
+		RUN_LOG_NAME_STEM=check_results run > $(CHECKS)/flow_$*.log 2>&1; status=$$?; \
+	grep "^check:" $(CHECKS)/flow_$*.log; \
+	if sed -n '/^check: sdc begin/,/^check: sdc end/p' $(CHECKS)/flow_$*.log | grep WARNING | grep -v STA-1122; then \
+		echo "check: FAIL sdc: constraints that match nothing"; exit 1; fi; \
+	grep -q "^check: done" $(CHECKS)/flow_$*.log && exit $$status
+
+# static drop of both levels, added per rail against the whole 3%
+IR_PART_REPORT ?= build/signoff/attn_part/report.json
+IR_TOP_REPORT ?= build/signoff/berwick_attn/report.json
+IR_CASES = tests/cases/ir_sum
+
+.PHONY: check-ir-sum test-ir-sum
+check-ir-sum:
+	tests/ir/ir_sum.py attn_part $(IR_PART_REPORT) berwick_attn $(IR_TOP_REPORT)
+
+# the sum on reports written by hand: the first pair passes, and each top
+# report after it, a missing one too, must fail, as must a swapped pair
+test-ir-sum:
+	tests/ir/ir_sum.py attn_part $(IR_CASES)/attn_part.json berwick_attn $(IR_CASES)/berwick_attn.json
+	for case in over no_rail error missing; do \
+		! tests/ir/ir_sum.py attn_part $(IR_CASES)/attn_part.json berwick_attn $(IR_CASES)/berwick_attn_$$case.json || exit 1; \
+	done
+	! tests/ir/ir_sum.py attn_part $(IR_CASES)/berwick_attn.json berwick_attn $(IR_CASES)/berwick_attn.json
+
+# clock arrival at the port registers and utilization of each routed level,
+# one corner a session
+CLOCK_CHECKS = build/irclock
+CLOCKS_PART_RESULTS ?= $(PART_RESULTS)
+CLOCKS_TOP_RESULTS ?= $(TOP_RESULTS)
+CLOCKS_PART_VIEWS ?= $(PART)/views
+CLOCK_RUNS = attn_part-slow attn_part-fast berwick_attn-slow berwick_attn-fast
+
+.PHONY: check-clocks $(addprefix check-clocks-,$(CLOCK_RUNS))
+check-clocks: $(addprefix check-clocks-,$(CLOCK_RUNS))
+
+$(addprefix check-clocks-,$(CLOCK_RUNS)): check-clocks-%:
+	mkdir -p $(CLOCK_CHECKS)
+	rm -f $(CLOCK_CHECKS)/clocks_$*.txt
+	level=$(word 1,$(subst -, ,$*)) corner=$(word 2,$(subst -, ,$*)) && \
+	LEVEL=$$level CORNER=$$corner SIGNOFF_MODE=func SDC=constraints/$$level.sdc \
+	RESULTS=$(if $(filter attn_part-%,$*),$(CLOCKS_PART_RESULTS),$(CLOCKS_TOP_RESULTS)) \
+	PART_VIEWS=$(CLOCKS_PART_VIEWS) REPORT=$(CLOCK_CHECKS)/clocks_$*.txt \
+	$(SESSION) tests/clock/clocks.tcl > $(CLOCK_CHECKS)/clocks_$*.log 2>&1; \
+	status=$$?; cat $(CLOCK_CHECKS)/clocks_$*.txt 2> /dev/null; \
+	grep -E "^(clocks |Error)" $(CLOCK_CHECKS)/clocks_$*.log | tail -n 1; \
+	test $$status -eq 0 && grep -q "^clocks .*: PASS$$" $(CLOCK_CHECKS)/clocks_$*.log

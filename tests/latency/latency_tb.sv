@@ -154,32 +154,87 @@ module latency_tb;
       note(fill_worst[part][kind + 2], cycle - pin_edge[beat_key(part, buffer, kind, index)]);
   endfunction
 
+  // probe points of the RTL and of the final netlists
+
+`ifdef NETLIST
+  // A gate-level flop changes inside the time step of its clock edge, so the
+  // netlist's probes are read 10 ps ahead of every rising edge instead.
+  logic probe_clk = 1'b0;
+
+  always @(negedge core_clk) begin
+    #0.36;
+    probe_clk = 1'b1;
+    #0.005;
+    probe_clk = 1'b0;
+  end
+
+  // scan flops keep only QN
+  wire [3:0] query_load = ~{
+    dut.u_part3.\qry_valid_q$_SDFF_PP0_ .QN,
+    dut.u_part2.\qry_valid_q$_SDFF_PP0_ .QN,
+    dut.u_part1.\qry_valid_q$_SDFF_PP0_ .QN,
+    dut.u_part0.\qry_valid_q$_SDFF_PP0_ .QN};
+  wire [3:0] combine_input = ~{
+    dut.\u_combine.input_valid[3]$_DFF_P_ .QN,
+    dut.\u_combine.input_valid[2]$_DFF_P_ .QN,
+    dut.\u_combine.input_valid[1]$_DFF_P_ .QN,
+    dut.\u_combine.input_valid[0]$_DFF_P_ .QN};
+  wire word_read = !dut.\u_step_sequencer.word_read$_DFF_P_ .QN
+    && dut.\u_query_buffer.u_macro .ce_in && !dut.\u_query_buffer.u_macro .we_in;
+
+  `define PROBE_EDGE posedge probe_clk
+  `define QUERY_LOAD(PART) query_load[PART]
+  `define COMBINE_INPUT(PART) combine_input[PART]
+  `define WORD_READ word_read
+  `define TILE_PROBES(PART) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_kv_a0.u_macro , KEY, 0) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_kv_a1.u_macro , KEY, 0) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_kv_a2.u_macro , KEY, 0) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_kv_a3.u_macro , KEY, 0) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_kv_b0.u_macro , KEY, 1) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_kv_b1.u_macro , KEY, 1) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_kv_b2.u_macro , KEY, 1) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_kv_b3.u_macro , KEY, 1) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_outlier_a.u_macro , OUTLIER, 0) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_outlier_b.u_macro , OUTLIER, 1) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_scale_a.u_macro , SCALE, 0) \
+    `WRITE_PROBE(PART, \u_tile_memory.u_scale_b.u_macro , SCALE, 1)
+`else
+  `define PROBE_EDGE posedge core_clk
+  `define QUERY_LOAD(PART) dut.u_part``PART.u_query_register.qry_valid
+  `define COMBINE_INPUT(PART) dut.u_combine.input_valid[PART]
+  `define WORD_READ (dut.word_read && dut.buffer_enable && !dut.buffer_write)
+  `define TILE_PROBES(PART) \
+    `WRITE_PROBE(PART, u_tile_memory.u_kv_a0.u_macro, KEY, 0) \
+    `WRITE_PROBE(PART, u_tile_memory.u_kv_a1.u_macro, KEY, 0) \
+    `WRITE_PROBE(PART, u_tile_memory.u_kv_a2.u_macro, KEY, 0) \
+    `WRITE_PROBE(PART, u_tile_memory.u_kv_a3.u_macro, KEY, 0) \
+    `WRITE_PROBE(PART, u_tile_memory.u_kv_b0.u_macro, KEY, 1) \
+    `WRITE_PROBE(PART, u_tile_memory.u_kv_b1.u_macro, KEY, 1) \
+    `WRITE_PROBE(PART, u_tile_memory.u_kv_b2.u_macro, KEY, 1) \
+    `WRITE_PROBE(PART, u_tile_memory.u_kv_b3.u_macro, KEY, 1) \
+    `WRITE_PROBE(PART, u_tile_memory.u_outlier_a.u_macro, OUTLIER, 0) \
+    `WRITE_PROBE(PART, u_tile_memory.u_outlier_b.u_macro, OUTLIER, 1) \
+    `WRITE_PROBE(PART, u_tile_memory.u_scale_a.u_macro, SCALE, 0) \
+    `WRITE_PROBE(PART, u_tile_memory.u_scale_b.u_macro, SCALE, 1)
+`endif
+
+  // the space before each pin ends an escaped instance name of the netlist
   `define WRITE_PROBE(PART, MACRO, MEMORY, BUFFER) \
-    always @(posedge core_clk) \
-      if (dut.u_part``PART.u_tile_memory.MACRO.u_macro.ce_in && dut.u_part``PART.u_tile_memory.MACRO.u_macro.we_in) \
-        record_write(PART, MEMORY, BUFFER, int'(dut.u_part``PART.u_tile_memory.MACRO.u_macro.addr_in));
+    always @(`PROBE_EDGE) \
+      if (dut.u_part``PART.MACRO .ce_in && dut.u_part``PART.MACRO .we_in) \
+        record_write(PART, MEMORY, BUFFER, int'(dut.u_part``PART.MACRO .addr_in));
 
   `define PARTITION_PROBES(PART) \
-    `WRITE_PROBE(PART, u_kv_a0, KEY, 0) \
-    `WRITE_PROBE(PART, u_kv_a1, KEY, 0) \
-    `WRITE_PROBE(PART, u_kv_a2, KEY, 0) \
-    `WRITE_PROBE(PART, u_kv_a3, KEY, 0) \
-    `WRITE_PROBE(PART, u_kv_b0, KEY, 1) \
-    `WRITE_PROBE(PART, u_kv_b1, KEY, 1) \
-    `WRITE_PROBE(PART, u_kv_b2, KEY, 1) \
-    `WRITE_PROBE(PART, u_kv_b3, KEY, 1) \
-    `WRITE_PROBE(PART, u_outlier_a, OUTLIER, 0) \
-    `WRITE_PROBE(PART, u_outlier_b, OUTLIER, 1) \
-    `WRITE_PROBE(PART, u_scale_a, SCALE, 0) \
-    `WRITE_PROBE(PART, u_scale_b, SCALE, 1) \
-    always @(posedge core_clk) \
-      if (dut.u_part``PART.u_query_register.qry_valid) \
+    `TILE_PROBES(PART) \
+    always @(`PROBE_EDGE) \
+      if (`QUERY_LOAD(PART)) \
         query_loaded[PART].push_back(cycle); \
-    always @(posedge core_clk) \
+    always @(`PROBE_EDGE) \
       if (dut.u_part``PART.prt_valid) \
         partial_sent[PART].push_back(cycle); \
-    always @(posedge core_clk) \
-      if (dut.u_combine.input_valid[PART]) begin \
+    always @(`PROBE_EDGE) \
+      if (`COMBINE_INPUT(PART)) begin \
         if (partial_sent[PART].size() == 0) \
           fail($sformatf("combine input takes a partial beat of u_part%0d that it never sent", PART)); \
         note(partial_worst[PART], cycle - partial_sent[PART].pop_front()); \
@@ -195,8 +250,8 @@ module latency_tb;
   // query buffer output register to the four query registers, which must load on one edge
   longint word_sent [$];
 
-  always @(posedge core_clk)
-    if (dut.word_read && dut.buffer_enable && !dut.buffer_write)
+  always @(`PROBE_EDGE)
+    if (`WORD_READ)
       word_sent.push_back(cycle + 1);
 
   always @(negedge core_clk) begin
@@ -423,6 +478,11 @@ module latency_tb;
       endcase
       $display("bound %s tightened to one below its figure", tighten);
     end
+
+    $display("latency fill %0d, bound %0d", fill_figure, fill_bound);
+    $display("latency credit %0d, bound %0d", credit_worst, credit_bound);
+    $display("latency query %0d, bound %0d", query_worst, query_bound);
+    $display("latency partial %0d, bound %0d", partial_figure, partial_bound);
 
     failed = 0;
     if (fill_figure == 0 || fill_figure > fill_bound) begin

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/tb/latency"
+out="${LATENCY_BUILD:-$root/build/tb/latency}"
 cd "$root"
 mkdir -p "$out"
 
