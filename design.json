@@ -82,7 +82,8 @@
       "+test=ahb_reset +seed=6",
       "+test=stress +seed=7",
       "+test=mirror +seed=8",
-      "+test=ranges +seed=9"
+      "+test=ranges +seed=9",
+      "+test=maxima +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -78,8 +78,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Each KV buffer's four chip-enable and four write-enable registers are equal
+# from reset on, one copy beside each macro. The comparison with the RTL
+# pairs them wrongly and reports the macros' enables and the wrappers'
+# read-capture registers as different, although the routed netlist drives
+# each macro from its own copy through an inverter and hold buffers, and the
+# equivalence checker proves the routed netlist equal to the RTL.
+[[retimed]]
+registers = ["u_tile_memory.kv_ce*", "u_tile_memory.kv_we*", "u_tile_memory.u_kv_*.read_done"]
+reason = "equal enable copies beside each KV macro, which the comparison pairs wrongly; the routed netlist is proved equal to the RTL by the equivalence checker"
+
 # power over the sustained window of the workload run
 [power]
 workload = "test=workload,seed=1"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# coverage points that no legal input reaches
+[[coverage.exclude]]
+module = "fp32_mul"
+text = ["end else if (exp_rounded > 10'sd254) begin"]
+reason = "overflow to infinity: infinities never arise from inputs inside the specified ranges, and inputs outside them give unspecified results (Berwick-ATTN specification, Number formats), so only inputs whose outcome no test can check reach this arm"

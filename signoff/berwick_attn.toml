@@ -93,3 +93,29 @@ reason = "the length is held while its request is high and taken under the synch
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "registers are words at word addresses, bursts and protection change nothing, htrans[0] only tells SEQ from NONSEQ, and the one writable register holds 16 bits"
+
+# coverage points that no legal input at the top's ports reaches
+[[coverage.exclude]]
+module = "part_pass_control"
+text = ["if (queue_valid[0]) begin", "2'b11: begin", "queue[0] <= (decode_slot && !queue_valid[1]) ? decode_fields : queue[1];"]
+reason = "second entry of the slot queue: the top sends at most two slots beyond the last prt_tick, and a slot's prt_tick follows the end of its window, when the slot after it has already started (Berwick-ATTN specification, Pass schedule and Partition boundary); the top also spaces its slots by the four query-word reads of each head, so a partition never holds two waiting slots and no slot arrives in the cycle a waiting one starts"
+
+[[coverage.exclude]]
+module = "step_sequencer"
+text = ["if (!bank_busy[next_head[0]]) begin"]
+reason = "heads are sent in order and at most two slots are outstanding, so when a head's query words are loaded the one slot still outstanding holds the previous head, whose bank has the other parity (Berwick-ATTN specification, Pass schedule and Partition boundary)"
+
+[[coverage.exclude]]
+module = "combine_unit"
+text = ["end else if (cycle == 5'd0) begin"]
+reason = "tile 0 of every step goes to u_part0 and holds min(128, length) tokens, at least one, so partition 0's valid bit is set for every head when the combine unit takes the maxima (Berwick-ATTN specification, Operation and Combine and output)"
+
+[[coverage.exclude]]
+module = "fp32_reciprocal"
+text = ["y <= result_exponent > 10'sd0 ?"]
+reason = "the only reciprocal is frcp(L), with L at least 1 (Berwick-ATTN specification, Number formats) and at most the step length, because no token's weight exceeds 1; 1/L therefore lies between 2^-16 and 1 and is never flushed to zero"
+
+[[coverage.exclude]]
+module = "fp32_mul"
+text = ["end else if (exp_rounded > 10'sd254) begin"]
+reason = "overflow to infinity: infinities never arise from inputs inside the specified ranges, and inputs outside them give unspecified results (Berwick-ATTN specification, Number formats), so only inputs whose outcome no test can check reach this arm"

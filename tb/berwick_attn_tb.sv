@@ -839,6 +839,53 @@ module berwick_attn_tb;
     return step;
   endfunction
 
+  // key codes and key zero points are 0 and each token's one valid outlier entry holds a
+  // negative value on a shared channel, so every score of a head has the opposite sign of the
+  // head's query element there: heads 0 to 2 see only negative maxima, heads 3 and 4 only zeros;
+  // the outlier magnitudes fall by half from u_part0 to u_part3, which keeps the four maxima
+  // far enough apart to give different combine factors
+  function automatic attn_step make_sign_step(int length);
+    attn_step step;
+    attn_tile tile;
+    int channel;
+    int base;
+    bf16_t element;
+
+    step = new();
+    step.length = length;
+    channel = $urandom_range(DIMS - 1);
+    for (int h = 0; h < HEADS; h++) begin
+      base = $urandom_range(124, 122);
+      for (int d = 0; d < DIMS; d++)
+        step.query[8*h + d/16][16*(d%16) +: 16] = query_element(base);
+      element = random_bf16(125, 125, 0);
+      if (h == 3)
+        element = 16'h0000;
+      else if (h == 4)
+        element = 16'h8000;
+      else if (h > 4)
+        element[15] = 1'b1;
+      step.query[8*h + channel/16][16*(channel%16) +: 16] = element;
+    end
+
+    for (int j = 0; j < step.tile_count(); j++) begin
+      tile = make_tile(FEW_OUTLIERS);
+      for (int t = 0; t < TOKENS; t++) begin
+        for (int d = 0; d < DIMS; d++)
+          tile.key[t][d] = 4'd0;
+        tile.scales[t][31:16] = 16'h0000;
+        tile.outliers[t][23:0] = {1'b1, 7'(channel), random_bf16(126 - j % 4, 126 - j % 4, 0) | 16'h8000};
+        for (int i = 1; i < 4; i++)
+          tile.outliers[t][24*i + 23] = 1'b0;
+      end
+      step.tiles.push_back(tile);
+    end
+
+    step.compute();
+    check_accuracy(step);
+    return step;
+  endfunction
+
   task automatic queue_step(attn_step step);
     query_steps.push_back(step);
     foreach (step.tiles[j])
@@ -1237,6 +1284,31 @@ module berwick_attn_tb;
     finish_test();
   endtask
 
+  task automatic test_maxima();
+    attn_step step;
+    longint round_filled;
+
+    // one round of fill takes longer than one round of passes, so the second round is not
+    // ready when the first round's last QK part has gone out
+    reset_all();
+    fill_gap_percent = 75;
+    step = make_sign_step(8 * TOKENS - $urandom_range(100));
+    queue_step(step);
+    write_length(step);
+    while (beats_sent < 4 * TILE_BEATS)
+      @(posedge core_clk);
+    round_filled = cycle;
+    while (beats_sent < 8 * TILE_BEATS - 16)
+      @(posedge core_clk);
+    if (cycle - round_filled <= 8 * SLOT)
+      fail($sformatf("second round filled in %0d cycles, within one round of passes", cycle - round_filled));
+
+    // a step waiting for its next round is in progress, so the engine must not park
+    wait_register(STATUS, BUSY | PARKED, BUSY, 20, "busy while the second round fills");
+    wait_results();
+    finish_test();
+  endtask
+
   initial begin
     #0.05;
     case (test_name)
@@ -1249,6 +1321,7 @@ module berwick_attn_tb;
       "stress": test_stress();
       "mirror": test_mirror();
       "ranges": test_ranges();
+      "maxima": test_maxima();
       default: fail({"unknown test ", test_name});
     endcase
   end
