@@ -18,6 +18,11 @@ if {[file exists $spef]} {
 # the top counts its own latency to the clock pin
 set_clock_latency -source 0 [all_clocks]
 
+# The top derates the view's arcs like any cell's, so the view is written
+# without derates; derated arcs would be counted twice, and the tree builder
+# would balance the top's registers to the derated insertion delay.
+unset_timing_derate
+
 set corner $::env(CORNERS)
 write_timing_model -corner $corner $::env(VIEWS)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN_NAME).lef
