@@ -112,8 +112,12 @@ POWER_WINDOWS = busy idle
 PARTITIONS = u_part0 u_part1 u_part2 u_part3
 POWER_ANALYZE = sta -no_init -no_splash -threads 1 -exit
 
-# two simulations side by side, two threads each
-POWER_SIMULATE = $(SIMULATE) -nospecify --threads 2 --build-threads 2 --top berwick_attn_tb \
+# Flops start in random states rather than unknown. Registers that the
+# workload loads only at the end of a step (the combine unit's and the result
+# path's) would otherwise leave half the top's nets unknown over the
+# sustained window, and an unknown net records no toggles. Two simulations
+# run side by side, with two threads each.
+POWER_SIMULATE = $(SIMULATE) -nospecify -initreg random:1 --threads 2 --build-threads 2 --top berwick_attn_tb \
 	$(CELL_MODELS) $(POWER)/thresholds.v $(MACRO_MODELS) $(POWER_NETLISTS) \
 	model/attn_model_pkg.sv tb/berwick_attn_tb.sv +test=workload +seed=1
 
@@ -125,10 +129,12 @@ check-idle-power:
 
 power-results: $(POWER)/berwick_attn.txt $(addprefix $(POWER)/,$(addsuffix .txt,$(PARTITIONS)))
 
-# the layout read last, so that another layout's results are not kept
-$(POWER)/layout.txt: FORCE
+# the simulation's command and the layouts read, so that a change of either
+# redoes every result
+POWER_INPUTS = $(POWER_SIMULATE) $(POWER_PART) $(POWER_TOP)
+$(POWER)/inputs.txt: FORCE
 	mkdir -p $(POWER)
-	echo "$(POWER_PART_RESULTS) $(POWER_TOP_RESULTS)" | cmp -s - $@ || echo "$(POWER_PART_RESULTS) $(POWER_TOP_RESULTS)" > $@
+	echo '$(POWER_INPUTS)' | cmp -s - $@ || echo '$(POWER_INPUTS)' > $@
 FORCE:
 
 $(POWER)/thresholds.v: tests/scan/threshold_cells.tcl $(CELL_MODELS)
@@ -136,7 +142,7 @@ $(POWER)/thresholds.v: tests/scan/threshold_cells.tcl $(CELL_MODELS)
 	tclsh tests/scan/threshold_cells.tcl $@ $(CELL_MODELS)
 
 # windows
-$(POWER)/windows.txt: $(POWER)/layout.txt $(POWER)/thresholds.v $(POWER_NETLISTS) $(MACRO_MODELS) \
+$(POWER)/windows.txt: $(POWER)/inputs.txt $(POWER)/thresholds.v $(POWER_NETLISTS) $(MACRO_MODELS) \
 		model/attn_model_pkg.sv tb/berwick_attn_tb.sv tests/power/idle_power.py
 	rm -f $@
 	$(POWER_SIMULATE) > $(POWER)/workload.log 2>&1 || (grep -v warning: $(POWER)/workload.log | tail -20; false)
