@@ -167,7 +167,7 @@ doc/images/berwick_attn.png: $(TOP_RESULTS)/6_final.gds flow/scripts/layout_pict
 # flat timing of both levels, the partitions flat in the top, one mode and
 # corner a session; a negative slack fails unless tests/timing/known.txt names it
 TIMING = build/timing
-STA ?= sta -no_init -no_splash -threads 4 -exit
+STA ?= $(TIMING_SESSION)
 FLAT_RUNS = func_slow func_fast shift_slow shift_fast
 
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS))
