@@ -94,6 +94,11 @@ workload = "test=workload,seed=1"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
+# memory power for the drop analysis, from the requirements' estimates
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 1.8
+macro_mw.fakeram7_128x64 = 1.2
+
 # coverage points that no legal input reaches
 [[coverage.exclude]]
 module = "fp32_mul"
