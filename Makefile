@@ -226,7 +226,7 @@ check-ir-sum:
 # report after it, a missing one too, must fail, as must a swapped pair
 test-ir-sum:
 	tests/ir/ir_sum.py attn_part $(IR_CASES)/attn_part.json berwick_attn $(IR_CASES)/berwick_attn.json
-	for case in over no_rail error missing; do \
+	for case in over no_rail unread error missing; do \
 		! tests/ir/ir_sum.py attn_part $(IR_CASES)/attn_part.json berwick_attn $(IR_CASES)/berwick_attn_$$case.json || exit 1; \
 	done
 	! tests/ir/ir_sum.py attn_part $(IR_CASES)/berwick_attn.json berwick_attn $(IR_CASES)/berwick_attn.json

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 import json
-import math
+import re
 import sys
 
 # a partition's drop adds to the top's at every cell inside it
@@ -39,16 +39,18 @@ def worst_drops(level, path):
         detail = f", error in {', '.join(errors)}" if errors else ""
         raise Unreadable(f"{path}: the ir check did not run (status {status}{detail})")
 
-    figures = check.get("figures", {})
+    # the check gives each rail's worst drop only in its item's text
+    texts = {item.get("name"): item.get("text", "") for item in check.get("items", [])}
     drops = {}
     for rail in RAILS:
-        key = f"ir_drop_{rail}_pct"
-        figure = figures.get(key)
-        value = figure.get("value") if isinstance(figure, dict) else None
-        if not isinstance(value, (int, float)) or not math.isfinite(value) or value < 0:
-            present = ", ".join(sorted(figures)) or "none"
-            raise Unreadable(f"{path}: no figure {key} in the ir check (figures: {present})")
-        drops[rail] = float(value)
+        name = f"drop/{rail}"
+        if name not in texts:
+            present = ", ".join(sorted(str(key) for key in texts)) or "none"
+            raise Unreadable(f"{path}: no item {name} in the ir check (items: {present})")
+        match = re.match(r"\s*([0-9]+(?:\.[0-9]+)?) %", texts[name])
+        if not match:
+            raise Unreadable(f"{path}: item {name} not understood: {texts[name]!r}")
+        drops[rail] = float(match.group(1))
     return drops
 
 
