@@ -146,7 +146,7 @@ ci-layout: gds abstract $(PART)/placed.def $(TOP)/placed.def
 # runs, and the target fails if any part failed.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS = check-floorplan check-flow check-equivalence check-scan check-reset check-flat-timing check-vt \
-	check-clocks check-latency-final check-ir-sum
+	check-clocks check-latency-final check-idle-power check-ir-sum
 
 .PHONY: signoff signoff-attn_part signoff-berwick_attn own-checks
 signoff:
