@@ -156,8 +156,9 @@ $(POWER)/%/window.txt: $(POWER)/windows.txt
 	grep "^$* " $< | cmp -s - $@ || grep "^$* " $< > $@
 
 # A window's run is cut off at the window's end, which the simulator reports
-# as a time-out and exit 1, so its status file is read instead.
-$(POWER)/%/activity.saif: $(POWER)/%/window.txt
+# as a time-out and exit 1, so its status file is read instead. A new layout
+# with the same windows still needs new activity.
+$(POWER)/%/activity.saif: $(POWER)/%/window.txt $(POWER_NETLISTS)
 	rm -f $@ $(POWER)/$*/status.txt
 	set -- $$(cat $<) && test $$# -eq 3 && \
 	$(POWER_SIMULATE) --activity $@.part --activity-scope berwick_attn_tb.dut --activity-from $$2 -timeout $$3 \

@@ -27,8 +27,3 @@ layout = $(LAYOUT) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD
 
 # one session of the place-and-route tool on a script, for views and checks
 SESSION = /usr/local/bin/laypnr -exit -no_init
-
-# flat timing across both levels: the place-and-route tool's own timer reads
-# the four partition parasitics with -path in about a minute a session, where
-# the stand-alone timer took ten
-TIMING_SESSION = /usr/local/bin/laypnr -threads 4 -exit -no_init
