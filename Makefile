@@ -170,7 +170,9 @@ doc/images/attn_part.png: $(PART_RESULTS)/6_final.gds flow/scripts/layout_pictur
 # flat timing of both levels, the partitions flat in the top, one mode and
 # corner a session; a negative slack fails unless tests/timing/known.txt names it
 TIMING = build/timing
-STA ?= $(TIMING_SESSION)
+# The place-and-route tool's own timer read a partition's multiplier paths
+# 25 ps worse than the sign-off timer does, so flat timing uses the latter.
+STA ?= sta -no_init -no_splash -threads 4 -exit
 FLAT_RUNS = func_slow func_fast shift_slow shift_fast
 
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS))
