@@ -163,3 +163,80 @@ the synthesis estimate. Cells exclude taps and fill.
      - 0
      - 184,102
      - Flat timing of the first layout
+   * - Second layout, routed repair
+     - 2fe27ea
+     - attn_part
+     - detailed route, extracted
+     - +8.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     -
+     - Second layout
+   * - Second layout, views without derates
+     - 00ceb0b
+     - berwick_attn
+     - detailed route, extracted
+     - +6.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     -
+     - Second layout
+   * - Third layout
+     - bdaab3b
+     - attn_part
+     - detailed route, extracted
+     - +14.44
+     - 0
+     - +14.05
+     - 0
+     - 0
+     - 135,342
+     - Third layout and partition sign-off
+   * - Third layout
+     - bdaab3b
+     - berwick_attn
+     - detailed route, extracted
+     - +16.87
+     - 0
+     - +7.08
+     - 0
+     - 0
+     - 57,189
+     - Third layout and partition sign-off
+   * - Fourth layout, M5 straps 2.16 um apart
+     - f3d003e
+     - attn_part
+     - detailed route, extracted
+     - +20.32
+     - 0
+     - +5.95
+     - 0
+     - 0
+     - 134,899
+     - Fourth layout and whole sign-off runs
+   * - Fourth layout
+     - f3d003e
+     - berwick_attn
+     - detailed route, extracted
+     - +9.79
+     - 0
+     - +7.67
+     - 0
+     - 0
+     - 55,925
+     - Fourth layout and whole sign-off runs
+   * - Flat timing, func at SS and FF
+     - f3d003e
+     - both, flat
+     - routed, router parasitics
+     - +20.40
+     - 0
+     - +4.77
+     - 0
+     - 0
+     -
+     - Fourth layout and whole sign-off runs
