@@ -111,7 +111,7 @@ rows are now removed.
 
    PASS  slack        36 of 36 items passed
            setup/func/SS: 0.023766 ns, u_outlier_gather.product_key[2][0] to u_outlier_gather.dot_outlier[14]
-           hold/func/FF:  0.010735 ns, u_query_register.g_bank[0].g_word[3].word_codes[160] to the next bank
+           hold/func/FF:  0.010735 ns, u_query_register.g_bank[0].g_word[3].word_codes[160] to g_word[2].word_codes[160]/SI
    PASS  power        3 of 3 items passed
            total: 148.9 mW on the run test=workload,seed=1, mode func, corner TT
    PASS  ir           2 of 2 items passed
