@@ -4,7 +4,7 @@ import sys
 
 PAD_UM = 16.0
 POINT_STEP_UM = 2.0
-MAX_BUMP_PITCH_UM = 50.0
+BUMP_PITCH_UM = 43.2
 LAYER = "M9"
 NETS = ("VDD", "VSS")
 
@@ -45,35 +45,36 @@ def read_def(path):
     return die_box, straps
 
 
-# 16 um bumps at twice the strap pitch each way, fed 2 um apart along the straps
+# Each rail's 16 um bumps stand 43.2 um apart both ways, centred on its own
+# straps, with the other rail's bumps halfway between. A bump feeds every
+# strap of its net under it at points 2 um apart.
 def bumps(die_box, straps):
     directions = {strap[0] for net in NETS for strap in straps[net]}
     if len(directions) != 1:
         raise Failure(f"{LAYER} straps run both ways")
     centres = {net: sorted({strap[1] for strap in straps[net]}) for net in NETS}
     pitch = round(centres["VDD"][1] - centres["VDD"][0], 3)
-    if 2 * pitch > MAX_BUMP_PITCH_UM:
-        raise Failure(f"strap pitch {pitch} um puts bumps over {MAX_BUMP_PITCH_UM} um apart")
+    steps = BUMP_PITCH_UM / 2 / pitch
+    if abs(steps - round(steps)) > 1e-6:
+        raise Failure(f"bump pitch {BUMP_PITCH_UM} um is not an even multiple of the strap pitch {pitch} um")
     along = (die_box[0], die_box[2]) if directions == {"x"} else (die_box[1], die_box[3])
     sources = {}
     for rank, net in enumerate(NETS):
         points = []
-        for index, centre in enumerate(centres[net]):
-            # each rail's bumps on every second strap, the other rail's between
-            if index % 2 != rank:
-                continue
-            position = along[0] + PAD_UM / 2 + rank * pitch
+        across = centres[net][0] + rank * BUMP_PITCH_UM / 2
+        while across <= centres[net][-1] + 1e-6:
+            under = [strap for strap in straps[net] if abs(strap[1] - across) <= PAD_UM / 2]
+            position = along[0] + PAD_UM / 2 + rank * BUMP_PITCH_UM / 2
             while position + PAD_UM / 2 <= along[1]:
-                for strap in straps[net]:
-                    if abs(strap[1] - centre) > 1e-6:
-                        continue
+                for strap in under:
                     step = -PAD_UM / 2
                     while step <= PAD_UM / 2 + 1e-6:
                         point = position + step
                         if strap[2] <= point <= strap[3]:
-                            points.append((point, centre) if directions == {"x"} else (centre, point))
+                            points.append((point, strap[1]) if directions == {"x"} else (strap[1], point))
                         step += POINT_STEP_UM
-                position += 2 * pitch
+                position += BUMP_PITCH_UM
+            across += BUMP_PITCH_UM
         if not points:
             raise Failure(f"no feed points on {net}")
         sources[net] = sorted(set(points))
