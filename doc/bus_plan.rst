@@ -157,8 +157,8 @@ before the 1,032.5 ps that the output delay allows.
 Route and layers
 ----------------
 
-The figures below come from ``make bus-routes`` at commit 6b7c834, which reads
-the routed top's DEF of the layout of commit 209d5ed. A leg is every net from its
+The figures below come from ``make bus-routes`` at commit 72bf4c7, which reads
+the routed top's DEF of the layout of commit f3d003e. A leg is every net from its
 registers through repeaters to the next register or partition pin. No leg
 crosses a partition: the only wire inside a partition's outline is the M4
 stub at each pin, 47 um in all on the fill bus and less on the others.
@@ -172,62 +172,62 @@ stub at each pin, 47 um in all on the fill bus and less on the others.
      - Length (um)
      - Share of length by layer
    * - Fill, pins to pin registers
-     - 2,279
-     - 59,270
-     - M5 47%, M7 41%, M3 9%, M2 1%, M4 1%, M6 2%
+     - 2,350
+     - 58,508
+     - M5 45%, M7 40%, M3 11%, M6 2%, M2 1%, M4 1%
    * - Fill, pin registers to stations
-     - 1,527
-     - 40,943
-     - M5 43%, M3 39%, M7 14%, M2 2%, M4 2%
+     - 1,676
+     - 49,206
+     - M5 43%, M3 31%, M7 23%, M2 1%, M4 1%
    * - Fill, stations to partitions
-     - 4,105
-     - 174,329
-     - M5 22%, M6 20%, M4 19%, M7 18%, M3 16%, M2 4%
+     - 4,448
+     - 166,287
+     - M5 23%, M4 22%, M6 20%, M7 16%, M3 15%, M2 4%
    * - Credit, register to pin
      - 2
-     - 19
-     - M5 84%, M3 14%
+     - 23
+     - M7 50%, M5 29%, M4 11%, M3 5%, M2 4%
    * - Query, buffer register to stations
-     - 1,165
-     - 51,581
-     - M5 40%, M3 31%, M7 26%
+     - 1,124
+     - 47,010
+     - M5 41%, M7 29%, M3 27%, M2 1%, M4 1%
    * - Query, stations to partitions
-     - 2,397
-     - 75,883
-     - M4 24%, M6 24%, M5 19%, M3 15%, M7 13%, M2 6%
+     - 2,507
+     - 81,064
+     - M4 24%, M5 21%, M6 21%, M3 15%, M7 14%, M2 5%
    * - Command, sequencer to stations
-     - 617
-     - 10,198
-     - M3 31%, M4 25%, M5 20%, M7 10%, M2 7%, M6 7%
+     - 592
+     - 10,475
+     - M4 28%, M5 21%, M3 20%, M7 12%, M2 9%, M6 9%
    * - Command, stations to partitions
-     - 638
-     - 5,232
-     - M4 33%, M3 29%, M2 27%, M5 8%
+     - 658
+     - 4,805
+     - M4 42%, M2 26%, M3 22%, M5 7%, M6 2%, M7 2%
    * - Partial, partitions to stations
-     - 1,519
-     - 42,675
-     - M3 37%, M5 35%, M7 17%, M4 7%
+     - 2,002
+     - 43,704
+     - M5 40%, M3 28%, M7 20%, M4 7%, M6 3%, M2 2%
    * - Partial, stations to combine
-     - 1,521
-     - 13,854
-     - M3 34%, M5 30%, M4 18%, M2 11%, M7 5%
+     - 1,738
+     - 14,602
+     - M3 34%, M5 30%, M4 17%, M2 12%, M7 4%, M6 3%
    * - Reset, pipeline to stations
-     - 41
-     - 1,622
-     - M5 45%, M3 26%, M4 11%, M7 10%
+     - 45
+     - 1,667
+     - M5 35%, M3 26%, M7 17%, M4 13%, M2 6%, M6 3%
    * - Reset, stations to partitions
      - 11
-     - 300
-     - M3 38%, M6 31%, M4 16%, M5 14%
+     - 351
+     - M5 39%, M6 39%, M7 11%, M3 8%, M4 2%, M2 1%
 
 The long runs along the spine are vertical and take M5 and M7, as planned,
 and also M3, which the plan did not name. Runs into the pins are horizontal
 and take M4 and M6.
 
 The fill pins lie on the south edge at x = 242 to 274 um. The pin registers
-are placed 70 to 147 um above them, and the query buffer's output register
-63 to 89 um up the spine. The partitions' spine edges are at x = 226.6 um
-(west) and 296.9 um (east). The pin groups of the south row span y = 79 to
+are placed 81 to 151 um above them, and the query buffer's output register
+68 to 91 um up the spine. The partitions' spine edges are at x = 226.6 um
+(west) and 296.8 um (east). The pin groups of the south row span y = 79 to
 248 um and those of the north row y = 328 to 497 um, the fill pins 89 to
 159 um and 338 to 408 um.
 
@@ -240,42 +240,42 @@ are placed 70 to 147 um above them, and the query buffer's output register
      - Register to pin, west (um)
      - Register to pin, east (um)
    * - South fill
-     - 260.6, 123.1
-     - 34.7 mean, 61.0 most
-     - 37.1 mean, 53.2 most
+     - 261.3, 121.5
+     - 35.4 mean, 66.6 most
+     - 36.4 mean, 53.0 most
    * - South query
-     - 282.3, 142.4
-     - 56.4 mean, 69.7 most
-     - 15.3 mean, 31.1 most
+     - 282.8, 139.6
+     - 56.9 mean, 69.2 most
+     - 14.8 mean, 31.7 most
    * - South command
-     - 260.1, 123.9
-     - 7.7 mean, 48.5 most
-     - 11.4 mean, 26.8 most
+     - 262.2, 127.5
+     - 8.8 mean, 49.5 most
+     - 8.0 mean, 24.8 most
    * - South partial result
-     - 259.4, 143.4
-     - 9.7 mean, 29.8 most
-     - 34.3 mean, 68.4 most
+     - 262.3, 145.9
+     - 16.8 mean, 34.6 most
+     - 35.4 mean, 69.6 most
    * - North fill
-     - 260.6, 187.5
-     - 218.6 mean, 290.1 most
-     - 221.0 mean, 283.6 most
+     - 261.4, 201.8
+     - 203.4 mean, 295.4 most
+     - 204.3 mean, 273.0 most
    * - North query
-     - 282.6, 270.6
-     - 176.8 mean, 307.4 most
-     - 135.0 mean, 253.7 most
+     - 283.2, 250.4
+     - 195.0 mean, 314.8 most
+     - 152.0 mean, 260.0 most
    * - North command
-     - 260.0, 359.5
-     - 22.7 mean, 199.7 most
-     - 32.8 mean, 174.6 most
+     - 268.3, 367.0
+     - 31.3 mean, 246.6 most
+     - 21.0 mean, 222.4 most
    * - North partial result
-     - 264.3, 246.4
-     - 161.4 mean, 207.5 most
-     - 117.3 mean, 145.3 most
+     - 263.0, 247.3
+     - 153.7 mean, 200.4 most
+     - 122.5 mean, 145.1 most
 
 The south stations and the north command station sit level with their
 row's pins. The north fill, query and partial-result stations do not: the
 placer left them down the spine, nearer their sources, so that their
-registers stand 117 to 221 um from the north pins on average. The latency is
+registers stand 122 to 204 um from the north pins on average. The latency is
 the same either way, and these legs close with the slack given in "Slack",
 but the fill and query legs spend more than the top's 296 ps (see "Port
 budget"). Placing the north stations level with the north pins, as planned,
@@ -284,9 +284,9 @@ is the fix.
 Slack
 -----
 
-Both levels were timed flat by ``make check-flat-timing`` at commit 6b7c834,
+Both levels were timed flat by ``make check-flat-timing`` at commit 72bf4c7,
 on the routed netlists and the router's parasitics of the layout of commit
-209d5ed. The partition's netlist is linked four times into the top's, the
+f3d003e. The partition's netlist is linked four times into the top's, the
 top's SPEF is read with the partition's SPEF once for each instance, and the
 top's constraints apply, one mode and corner per session. The partitions'
 memories keep the 10% derate of the partition's constraints. The table gives
@@ -302,71 +302,67 @@ over all four partitions.
      - Hold at FF (ps)
      - Worst setup endpoint
    * - Fill, pins to pin registers
-     - 49.9
-     - -8.2
-     - ``u_fill_tracker.beat_data``
+     - 32.5
+     - 4.8
+     - ``u_fill_tracker``
    * - Fill, pin registers to stations
-     - 59.2
-     - 9.5
+     - 67.1
+     - 7.7
      - ``u_north_fill``
    * - Fill, stations to partitions
-     - 101.1
-     - 81.0
+     - 94.5
+     - 85.3
      - ``u_part1``
    * - Credit, ``fill_valid`` to the tracker
-     - 107.9
-     - 15.9
+     - 88.3
+     - 33.6
      - ``u_fill_tracker``
    * - Credit, register to ``fill_credit``
-     - 90.7
-     - 106.3
+     - 98.6
+     - 97.4
      - ``fill_credit``
    * - Query, buffer register to stations
-     - 123.8
-     - 28.4
+     - 109.1
+     - 26.8
      - ``u_north_query``
    * - Query, stations to partitions
-     - 110.9
-     - 77.9
+     - 101.4
+     - 75.4
      - ``u_part1``
    * - Command, sequencer to stations
-     - 152.9
-     - 13.8
+     - 185.9
+     - 15.0
      - ``u_north_command``
    * - Command, stations to partitions
-     - 156.7
-     - 86.7
+     - 167.7
+     - 81.2
      - ``u_part3``
    * - Partial result, partitions to stations
-     - 128.7
-     - 26.5
-     - ``u_north_result``
+     - 41.7
+     - 46.7
+     - ``u_south_result``
    * - Partial result, stations to combine
-     - 177.8
-     - 17.4
+     - 136.9
+     - 17.8
      - ``u_step_sequencer``
    * - Reset, ``core_rst_n`` to the synchronizers
-     - 704.1
+     - 650.0
      - not timed
      - ``u_core_reset_hclk``
    * - Reset, pipeline to stations
-     - 372.4
-     - 21.9
-     - ``u_north_command``
+     - 369.2
+     - 22.8
+     - ``reset_source``
    * - Reset, stations to partitions
-     - 150.4
-     - 119.3
+     - 121.7
+     - 102.4
      - ``u_part1``
 
-Every leg meets setup at SS with 49.9 ps or more. The only hold misses are
-those of the fill pins and of ``result_ready`` (-9.7 ps at FF, into the result
-buffer), and both come from the reference of the port budgets. Read flat, the top's constraints count the port budgets from the mean clock
-arrival of every register on the die, 363.4 ps at FF, which is 17.2 ps ahead
-of the mean of the top's own registers (380.6 ps). Against its own registers
-the top's routed report has no hold path below +5.4 ps, so these endpoints
-stand in the known items of the flat check.
-The hold of the core reset's pin is cut by the constraints, since the reset
-asserts asynchronously.
+Every leg meets setup at SS with 32.5 ps or more and hold at FF with 4.8 ps
+or more. The least of both is on the fill pins, whose budgets count from the
+mean clock arrival of every register on the die. The hold of the core
+reset's pin is cut by the constraints, since the reset asserts
+asynchronously.
 
 Each partition is covered in its own placement. The table gives the worst
 slack of the data ports (``fill_*``, ``qry_*``, ``cmd_*`` and ``core_rst``
@@ -382,39 +378,31 @@ in, ``prt_*`` out), setup at SS and hold at FF.
      - Out, setup
      - Out, hold
    * - ``u_part0`` (R0, south)
-     - 127.5
-     - 86.7
-     - 159.5
-     - 26.5
+     - 150.8
+     - 81.2
+     - 41.7
+     - 58.6
    * - ``u_part1`` (R0, north)
-     - 101.1
-     - 87.4
-     - 128.7
-     - 48.9
+     - 94.5
+     - 83.6
+     - 158.7
+     - 51.7
    * - ``u_part2`` (MY, south)
-     - 166.8
-     - 77.9
-     - 144.2
-     - 30.3
+     - 164.8
+     - 75.4
+     - 59.3
+     - 56.2
    * - ``u_part3`` (MY, north)
-     - 103.3
-     - 90.9
-     - 150.5
-     - 48.0
+     - 96.1
+     - 87.7
+     - 160.6
+     - 46.7
 
-The chain inputs are the exception. In mode func, ``scan_in[12]`` misses
-setup at the first flop of ``u_part3``'s chain by 8.3 ps and ``scan_in[4]``
-at ``u_part1``'s by 2.0 ps: the constraints give a chain end 74 ps, and the
-path crosses the die from the south edge to the north row before the
-partition's own buffering. The top's run, which times the partitions by
-their Liberty views, did not show it. The run record "Flat timing of the first
-layout" gives the paths and the options for a fix.
+The chain inputs meet setup in mode func too, the least being 140.9 ps at
+``u_part3``, where the first layout had missed by 8.3 ps.
 
-In mode shift every leg but the core reset's pin has more than 6.5 ns of
-setup slack, and that pin keeps the one-period bound of mode func. Hold slack
-in mode shift is that of mode func or better, the least being 2.99 ps on the
-fill pins at FF, where the port reference lies 7.0 ps ahead of the top's own
-registers.
+In mode shift the least setup slack over the whole design is 342.7 ps at SS
+and the least hold slack 7.7 ps at FF.
 
 What was not run
 ----------------

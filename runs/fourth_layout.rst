@@ -80,7 +80,7 @@ Own checks on this layout
                             partition within 12.8 ps; partition utilization 54.4% and 67.2%
    check-latency-final:     fill 5, credit 1, query 3, partial 2 cycles, all within bounds
    check-flat-timing:       func SS setup +20.40 ps, hold +1.45 ps; func FF hold +4.77 ps;
-                            shift SS setup +342.70 ps, hold +19.53 ps
+                            shift SS setup +342.70 ps, hold +19.53 ps; shift FF hold +7.68 ps
    check-idle-power:        FAIL; each partition 0.7% of full load, top 51.7% (3.37 of 6.51 mW)
 
 The first idle run on this layout failed with 148,376 of 201,701 top pins
@@ -145,3 +145,43 @@ are named in the run's report. Among them are the output fold's old maximum
 after a hand-over, a reset value of the step counter and of a query-key tag,
 the multiplier's zero test on one operand bit, and the first-entry condition
 of the online softmax.
+
+Top sign-off
+------------
+
+The whole ``signoff run --record`` of the top on this layout ran with eight
+cores, alone, after the partition's. Every check judged in its first
+45 minutes passed but the drop:
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     10 of 10 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  power        4 of 4 items passed
+           note: each attn_part counts with the 148.9 mW of its own run
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 6.6303 % (at most 2.3), 46.4 mV at u_part0 (116.019, 126.201)
+           fail drop/VSS: 5.9619 % (at most 2.3), 41.7 mV at u_part3 (407.457, 375.273)
+
+Lock, placement, size, structure, design, grid, equivalence, parasitics,
+electrical limits, corners, routing, macros, rtl, exceptions, constraints,
+SDC and LVS passed too.
+
+The drop is the partitions' current. The earlier power and drop run of the
+top (0.89%) had counted the partitions at no power, because the partition's
+own run was not yet recorded; with 608 mW in all, 149 mW of it in each
+partition, the top's grid carries about 870 mA from the bumps to the
+partitions' M6 pins. The largest currents are on the M8 straps (11 mA in a
+segment), then on M6, M7 and the M6 to M7 vias. A trial layout of the top
+with the M8 and M9 straps every 5.4 um in place of 21.6 um (routed with no
+violation and +5.5 ps of setup in the flow, bumps unchanged, 3,710 and 3,564
+feed points) read 3.11% on VDD in ``signoff run --only power,ir``. That
+halves the drop but leaves it over 2.3%, so the M7 straps over the
+partitions, 0.544 um every 10.8 um and shared with the signal wires that
+cross the partitions, are the next limit. Neither change is in this layout.
+The sum of the two levels' drops, ``make check-ir-sum``'s measure, is 6.96%
+on VDD and 6.30% on VSS against 3%.
