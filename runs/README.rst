@@ -240,3 +240,25 @@ the synthesis estimate. Cells exclude taps and fill.
      - 0
      -
      - Fourth layout and whole sign-off runs
+   * - Whole sign-off, recorded
+     - f3d003e
+     - attn_part
+     - sign-off (26 checks passed, 2 stale pending rows)
+     - +23.8
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 134,899
+     - Fourth layout and whole sign-off runs
+   * - Whole sign-off, recorded
+     - f3d003e
+     - berwick_attn
+     - sign-off (drop 6.63% fails)
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 55,925
+     - Fourth layout and whole sign-off runs
