@@ -171,6 +171,10 @@ Lock, placement, size, structure, design, grid, equivalence, parasitics,
 electrical limits, corners, routing, macros, rtl, exceptions, constraints,
 SDC and LVS passed too.
 
+DRC (541 windows of the top's GDS with the partition merged), mutants, the
+levels check and the record were still running when this record was
+written, so runs/signoff.csv holds no row of the top yet.
+
 The drop is the partitions' current. The earlier power and drop run of the
 top (0.89%) had counted the partitions at no power, because the partition's
 own run was not yet recorded; with 608 mW in all, 149 mW of it in each
