@@ -180,12 +180,33 @@ top (0.89%) had counted the partitions at no power, because the partition's
 own run was not yet recorded; with 608 mW in all, 149 mW of it in each
 partition, the top's grid carries about 870 mA from the bumps to the
 partitions' M6 pins. The largest currents are on the M8 straps (11 mA in a
-segment), then on M6, M7 and the M6 to M7 vias. A trial layout of the top
-with the M8 and M9 straps every 5.4 um in place of 21.6 um (routed with no
-violation and +5.5 ps of setup in the flow, bumps unchanged, 3,710 and 3,564
-feed points) read 3.11% on VDD in ``signoff run --only power,ir``. That
-halves the drop but leaves it over 2.3%, so the M7 straps over the
-partitions, 0.544 um every 10.8 um and shared with the signal wires that
-cross the partitions, are the next limit. Neither change is in this layout.
+segment), then on M6, M7 and the M6 to M7 vias. Two trial layouts of the top,
+with the bumps unchanged (3,710 and 3,564 feed points on the denser M9),
+each routed with no violation, were judged by ``signoff run --only power,ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top grid
+     - Setup in the flow
+     - VDD drop
+     - VSS drop
+   * - M7 every 10.8 um, M8 and M9 every 21.6 um (this layout)
+     - +16.9 ps
+     - 6.63%
+     - 5.96%
+   * - M8 and M9 every 5.4 um
+     - +5.5 ps
+     - 3.11%
+     - 3.11%
+   * - M7, M8 and M9 every 5.4 um
+     - +14.4 ps
+     - 2.40%
+     - 1.91%
+
+The last grid leaves VDD 0.1 point over the top's 2.3% share, although with
+the partition's 0.33% the sum is 2.73% against 3%. Wider M7 straps or a
+second via row between M6 and M7 are the next step. Neither trial is in this
+layout.
 The sum of the two levels' drops, ``make check-ir-sum``'s measure, is 6.96%
 on VDD and 6.30% on VSS against 3%.
