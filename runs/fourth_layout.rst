@@ -150,8 +150,8 @@ Top sign-off
 ------------
 
 The whole ``signoff run --record`` of the top on this layout ran with eight
-cores, alone, after the partition's. Every check judged in its first
-45 minutes passed but the drop:
+cores, alone, after the partition's. Every check of the design passed but
+the drop:
 
 ::
 
@@ -171,9 +171,26 @@ Lock, placement, size, structure, design, grid, equivalence, parasitics,
 electrical limits, corners, routing, macros, rtl, exceptions, constraints,
 SDC and LVS passed too.
 
-DRC (541 windows of the top's GDS with the partition merged), mutants, the
-levels check and the record were still running when this record was
-written, so runs/signoff.csv holds no row of the top yet.
+The run ended after 124 minutes, most of them in DRC:
+
+::
+
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 541 of the die's 2703 windows
+           note: 415114 markers lie in 17 rules that stock blocks break too, and are not judged
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   FAIL  levels       0 of 1 items passed
+           fail attn_part: build/signoff/attn_part/report.json says FAIL
+   OPEN  goals        0 of 1 items passed
+           fail bench_tile_cycles: 4096 (at most 2048)
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL berwick_attn (not signed off): 25 passed; failed: ir, levels; open: mutants, goals
+
+The levels check fails because the partition's own report says FAIL, for its
+two stale pending rows alone; a whole partition run with the rows removed
+will clear it. The DRC deck samples windows, so 2,162 of the top's windows
+were not checked in this run.
 
 The drop is the partitions' current. The earlier power and drop run of the
 top (0.89%) had counted the partitions at no power, because the partition's
@@ -208,5 +225,10 @@ The last grid leaves VDD 0.1 point over the top's 2.3% share, although with
 the partition's 0.33% the sum is 2.73% against 3%. Wider M7 straps or a
 second via row between M6 and M7 are the next step. Neither trial is in this
 layout.
-The sum of the two levels' drops, ``make check-ir-sum``'s measure, is 6.96%
-on VDD and 6.30% on VSS against 3%.
+``make check-ir-sum`` on the two runs' reports:
+
+::
+
+   rail       attn_part  berwick_attn       sum   limit
+   VDD           0.326%        6.630%    6.957%    3.0%  FAIL
+   VSS           0.338%        5.962%    6.300%    3.0%  FAIL
