@@ -56,6 +56,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export PRE_CTS_TCL = $(SCRIPTS)/clock_tree_before.tcl
 export POST_CTS_TCL = $(SCRIPTS)/clock_tree_after.tcl
+# scan links join flops on one leaf after the tree and are timed inside the
+# block, so they get only the margin that flat timing takes from its paths
+export SCAN_HOLD_MARGIN = 6
 # Detailed routing took 13 ps of setup and 12 ps of hold from the global
 # route's estimate, and flat timing reads hold inside a block a few ps worse
 # than the block alone.

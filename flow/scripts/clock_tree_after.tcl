@@ -4,7 +4,7 @@
 # register's level and from its clock gate, without a long wire on a register
 # leaf net (a memory hung on a leaf net gave 80 ps of slew at its far end).
 set block [ord::get_db_block]
-set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set count 0
 dict for {memory register} $::memory_clocks {
     set clock_pin [[$block findInst $memory] findITerm clk]
@@ -29,11 +29,21 @@ dict for {memory register} $::memory_clocks {
 }
 puts "clock tree: $count memory clock pins on buffers of their own"
 
+source [file join [file dirname $::env(POST_CTS_TCL)] scan_restitch.tcl]
+
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 source $::env(DESIGN_SDC)
 estimate_parasitics -placement
+source [file join [file dirname $::env(POST_CTS_TCL)] park_balance.tcl]
 
+# Functional paths get the full hold margin. A scan link now joins two flops
+# on one leaf, or on neighbouring leaves, and is inside the block, so it gets
+# only the margin that flat timing takes from a block's own paths.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
+set_disable_timing -from CLK -to SI $scan_flops
 repair_timing_helper
+unset_disable_timing -from CLK -to SI $scan_flops
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

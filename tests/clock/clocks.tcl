@@ -417,6 +417,32 @@ if {$level eq "berwick_attn"} {
             $partition $count $low $mean $high [arrival $clock_pin] $inside $worst $margin $name]
     }
 }
+# Park gate budget. Its enable is launched by the pin registers and
+# captured near the root one period later, so the tree below the gate is held
+# to 550 ps at SS, and the pin registers ahead of the gate are balanced to the
+# registers that they feed.
+if {$level eq "berwick_attn"} {
+    set insertion_limit 550.0
+    set all [arrivals core_clk [dict keys [dict get $registers core_clk]]]
+    lassign [statistics $all] count low mean high
+    if {$corner eq "slow"} {
+        judge [expr {$high <= $insertion_limit}] [format "%-44s %6.1f ps  at most %.0f ps" \
+            "latest register on core_clk" $high $insertion_limit]
+    }
+    set pins [registers_after [nets_of [get_ports -quiet {fill_* query_*} -filter "direction == input"]]]
+    if {![llength $pins]} {
+        fail "no pin register after fill_* and query_*"
+    }
+    set times [arrivals core_clk $pins]
+    if {[dict size $times] != [llength $pins]} {
+        fail "a pin register is not on core_clk"
+    }
+    table_row "core_clk, fill and query pin registers" $times
+    lassign [farthest $times $mean] worst name
+    judge [expr {$worst <= $margin}] [format "%-44s %6.1f ps  at most %.0f ps  %s" \
+        "pin register farthest from the mean" $worst $margin $name]
+}
+
 close $summary
 
 if {$::failures} {
