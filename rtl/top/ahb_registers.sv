@@ -1,6 +1,7 @@
 module ahb_registers (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -55,19 +56,36 @@ module ahb_registers (
   logic [9:0] access_word;
   logic       error_tail;
 
+  logic transfer;
+  logic access_clk;
+
+  assign transfer = hsel && htrans[1] && hready;
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       access_valid <= 1'b0;
+    end else begin
+      access_valid <= transfer;
+    end
+  end
+
+  // every hclk gate is open during the bus reset, so that the synchronous reset reaches its flops
+  clock_gate u_access_gate (
+    .clk         (hclk),
+    .enable      (transfer || !hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (!hresetn) begin
       access_write <= 1'b0;
       access_bad_size <= 1'b0;
       access_word <= 10'd0;
     end else begin
-      access_valid <= hsel && htrans[1] && hready;
-      if (hsel && htrans[1] && hready) begin
-        access_write <= hwrite;
-        access_bad_size <= hsize != 3'd2;
-        access_word <= haddr[11:2];
-      end
+      access_write <= hwrite;
+      access_bad_size <= hsize != 3'd2;
+      access_word <= haddr[11:2];
     end
   end
 
@@ -128,24 +146,47 @@ module ahb_registers (
   logic [31:0] status_beats;
   logic [31:0] status_errors;
 
-  // the core's counters are zero while it is in reset
+  // The acknowledge stays on the free hclk, so that the core's request is taken
+  // with no bus transfer. A bus reset drops it, which asks a parked core for
+  // its snapshot again.
+  logic status_clear;
+  logic status_take;
+  logic status_clk;
+
+  assign status_clear = !hresetn || core_reset;
+  assign status_take = status_ready && !status_acknowledge;
+
   always_ff @(posedge hclk) begin
-    if (!hresetn || core_reset) begin
+    if (status_clear) begin
       status_acknowledge <= 1'b0;
+    end else if (status_take) begin
+      status_acknowledge <= 1'b1;
+    end else if (!status_ready) begin
+      status_acknowledge <= 1'b0;
+    end
+  end
+
+  clock_gate u_status_gate (
+    .clk         (hclk),
+    .enable      (status_clear || status_take),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  // the core's counters are zero while it is in reset
+  always_ff @(posedge status_clk) begin
+    if (status_clear) begin
       status_busy <= 1'b0;
       status_parked <= 1'b0;
       status_steps <= 32'd0;
       status_beats <= 32'd0;
       status_errors <= 32'd0;
-    end else if (status_ready && !status_acknowledge) begin
-      status_acknowledge <= 1'b1;
+    end else begin
       status_busy <= snapshot_busy;
       status_parked <= snapshot_parked;
       status_steps <= snapshot_steps;
       status_beats <= snapshot_beats;
       status_errors <= snapshot_errors;
-    end else if (!status_ready) begin
-      status_acknowledge <= 1'b0;
     end
   end
 

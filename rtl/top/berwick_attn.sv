@@ -32,7 +32,19 @@ module berwick_attn (
   output logic [19:0]  scan_out
 );
 
+  // park gate at the root of core_clk
+  logic engine_clk;
+  logic park_open;
+
+  clock_gate u_park_gate (
+    .clk         (core_clk),
+    .enable      (park_open),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
   // core reset pipeline
+  logic reset_wake;
   logic reset_synchronized;
   logic reset_source;
   logic reset_delay;
@@ -49,8 +61,16 @@ module berwick_attn (
     .reset   (reset_synchronized)
   );
 
+  // The gate opens on a synchronized copy, because the synchronizer's output
+  // asserts at any time and could glitch the gate's latch.
+  sync_2ff u_core_reset_wake (
+    .clk (core_clk),
+    .d   (reset_synchronized),
+    .q   (reset_wake)
+  );
+
   // the top leaves reset on the same edge as the partitions' input registers, from one copy per group
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge engine_clk) begin
     reset_source <= reset_synchronized;
     reset_delay <= reset_source;
     reset_fill <= reset_delay;
@@ -81,6 +101,7 @@ module berwick_attn (
   ahb_registers u_registers (
     .hclk               (hclk),
     .hresetn            (ahb_hresetn),
+    .scan_en            (scan_en),
     .hsel               (ahb_hsel),
     .haddr              (ahb_haddr),
     .htrans             (ahb_htrans),
@@ -107,16 +128,21 @@ module berwick_attn (
   logic        pending_valid;
   logic [15:0] pending_length;
   logic        pending_take;
+  logic        length_wake;
+  logic        length_quiet;
 
   length_receiver u_length_receiver (
-    .clk                (core_clk),
+    .clk                (engine_clk),
+    .free_clk           (core_clk),
     .reset              (reset_fill),
     .length_request     (length_request),
     .length_data        (length_data),
     .length_acknowledge (length_acknowledge),
     .pending_valid      (pending_valid),
     .pending_length     (pending_length),
-    .pending_take       (pending_take)
+    .pending_take       (pending_take),
+    .request            (length_wake),
+    .quiet              (length_quiet)
   );
 
   logic        busy;
@@ -125,18 +151,23 @@ module berwick_attn (
   logic [31:0] beats;
   logic [15:0] fill_last_errors;
   logic [15:0] query_last_errors;
+  logic        engine_quiet;
+  logic        status_settled;
 
   status_sender u_status_sender (
-    .clk                (core_clk),
+    .clk                (engine_clk),
+    .free_clk           (core_clk),
     .reset              (reset_sequence),
     .scan_en            (scan_en),
     .busy               (busy),
     .parked             (parked),
+    .quiet              (engine_quiet),
     .steps              (steps),
     .beats              (beats),
     .errors             ({query_last_errors, fill_last_errors}),
     .status_request     (status_request),
     .status_acknowledge (status_acknowledge),
+    .settled            (status_settled),
     .snapshot_busy      (snapshot_busy),
     .snapshot_parked    (snapshot_parked),
     .snapshot_steps     (snapshot_steps),
@@ -161,9 +192,11 @@ module berwick_attn (
   logic [3:0]   release_tiles;
   logic [3:0]   release_buffers;
   logic         fill_seen;
+  logic         fill_quiet;
 
   fill_tracker u_fill_tracker (
-    .clk             (core_clk),
+    .clk             (engine_clk),
+    .free_clk        (core_clk),
     .reset           (reset_fill),
     .scan_en         (scan_en),
     .fill_valid      (fill_valid),
@@ -188,6 +221,7 @@ module berwick_attn (
     .release_tiles   (release_tiles),
     .release_buffers (release_buffers),
     .beat_seen       (fill_seen),
+    .quiet           (fill_quiet),
     .beats           (beats),
     .last_errors     (fill_last_errors)
   );
@@ -201,7 +235,7 @@ module berwick_attn (
   logic [511:0] south_fill_data;
 
   fill_station u_south_fill (
-    .clk       (core_clk),
+    .clk       (engine_clk),
     .reset     (reset_fill),
     .scan_en   (scan_en),
     .valid_in  ({beat_valid[2], beat_valid[0]}),
@@ -223,7 +257,7 @@ module berwick_attn (
   logic [511:0] north_fill_data;
 
   fill_station u_north_fill (
-    .clk       (core_clk),
+    .clk       (engine_clk),
     .reset     (reset_fill),
     .scan_en   (scan_en),
     .valid_in  ({beat_valid[3], beat_valid[1]}),
@@ -265,7 +299,8 @@ module berwick_attn (
   logic [255:0] buffer_rdata;
 
   query_loader u_query_loader (
-    .clk            (core_clk),
+    .clk            (engine_clk),
+    .free_clk       (core_clk),
     .reset          (reset_query),
     .scan_en        (scan_en),
     .query_valid    (query_valid),
@@ -288,7 +323,7 @@ module berwick_attn (
   assign query_ready = query_ready_register && !reset_synchronized;
 
   query_quantizer u_query_quantizer (
-    .clk            (core_clk),
+    .clk            (engine_clk),
     .reset          (reset_query),
     .scan_en        (scan_en),
     .start          (quantize_start),
@@ -310,7 +345,7 @@ module berwick_attn (
   assign buffer_wdata = quantize_enable ? codes : load_data;
 
   sram_64x256 u_query_buffer (
-    .clk   (core_clk),
+    .clk   (engine_clk),
     .ce    (buffer_enable),
     .we    (buffer_write),
     .addr  (buffer_address),
@@ -330,7 +365,7 @@ module berwick_attn (
   logic [14:0]  south_query_sum;
 
   query_station u_south_query (
-    .clk         (core_clk),
+    .clk         (engine_clk),
     .reset       (reset_query),
     .scan_en     (scan_en),
     .valid_in    (word_valid),
@@ -355,7 +390,7 @@ module berwick_attn (
   logic [14:0]  north_query_sum;
 
   query_station u_north_query (
-    .clk         (core_clk),
+    .clk         (engine_clk),
     .reset       (reset_query),
     .scan_en     (scan_en),
     .valid_in    (word_valid),
@@ -396,7 +431,7 @@ module berwick_attn (
   logic         readout_done;
 
   step_sequencer u_step_sequencer (
-    .clk             (core_clk),
+    .clk             (engine_clk),
     .reset           (reset_sequence),
     .scan_en         (scan_en),
     .group_ready     (group_ready),
@@ -453,7 +488,7 @@ module berwick_attn (
   logic [63:0] south_factor;
 
   command_station u_south_command (
-    .clk             (core_clk),
+    .clk             (engine_clk),
     .reset           (reset_sequence),
     .scan_en         (scan_en),
     .reset_in        (reset_source),
@@ -498,7 +533,7 @@ module berwick_attn (
   logic [63:0] north_factor;
 
   command_station u_north_command (
-    .clk             (core_clk),
+    .clk             (engine_clk),
     .reset           (reset_sequence),
     .scan_en         (scan_en),
     .reset_in        (reset_source),
@@ -535,7 +570,7 @@ module berwick_attn (
   logic [255:0] south_partial_data;
 
   result_station u_south_result (
-    .clk      (core_clk),
+    .clk      (engine_clk),
     .reset    (reset_combine),
     .scan_en  (scan_en),
     .valid_in ({partition_valid[2], partition_valid[0]}),
@@ -551,7 +586,7 @@ module berwick_attn (
   logic [255:0] north_partial_data;
 
   result_station u_north_result (
-    .clk      (core_clk),
+    .clk      (engine_clk),
     .reset    (reset_combine),
     .scan_en  (scan_en),
     .valid_in ({partition_valid[3], partition_valid[1]}),
@@ -571,9 +606,10 @@ module berwick_attn (
   logic         push_last;
   logic         result_valid_register;
   logic         result_pop;
+  logic         result_empty;
 
   combine_unit u_combine (
-    .clk           (core_clk),
+    .clk           (engine_clk),
     .reset         (reset_combine),
     .scan_en       (scan_en),
     .partial_valid ({north_partial_valid[1], south_partial_valid[1], north_partial_valid[0], south_partial_valid[0]}),
@@ -590,7 +626,7 @@ module berwick_attn (
   );
 
   result_fifo u_result_fifo (
-    .clk          (core_clk),
+    .clk          (engine_clk),
     .reset        (reset_combine),
     .scan_en      (scan_en),
     .reserve      (read_issue),
@@ -603,15 +639,45 @@ module berwick_attn (
     .data         (result_data),
     .pop          (result_pop),
     .result_ready (result_ready),
-    .steps        (steps)
+    .steps        (steps),
+    .empty        (result_empty)
   );
 
   assign result_valid = result_valid_register && !reset_synchronized;
   assign result_pop = result_valid && result_ready;
 
+  // parking
+  assign engine_quiet = parked
+    && !busy
+    && !fill_seen
+    && !query_seen
+    && !quantize_busy
+    && !command_valid
+    && south_fill_valid == 2'd0
+    && north_fill_valid == 2'd0
+    && !south_query_valid
+    && !north_query_valid
+    && south_command_valid == 2'd0
+    && north_command_valid == 2'd0
+    && south_partial_valid == 2'd0
+    && north_partial_valid == 2'd0
+    && result_empty
+    && fill_quiet
+    && length_quiet;
+
+  park_controller u_park_controller (
+    .clk         (core_clk),
+    .reset       (reset_wake),
+    .fill_wake   (fill_seen),
+    .query_wake  (query_seen),
+    .length_wake (length_wake),
+    .idle        (engine_quiet && status_settled),
+    .park_open   (park_open)
+  );
+
   // partitions
   attn_part u_part0 (
-    .core_clk     (core_clk),
+    .core_clk     (engine_clk),
     .core_rst     (south_partition_reset),
     .fill_valid   (south_fill_valid[0]),
     .fill_kind    (south_fill_kind),
@@ -645,7 +711,7 @@ module berwick_attn (
   );
 
   attn_part u_part1 (
-    .core_clk     (core_clk),
+    .core_clk     (engine_clk),
     .core_rst     (north_partition_reset),
     .fill_valid   (north_fill_valid[0]),
     .fill_kind    (north_fill_kind),
@@ -679,7 +745,7 @@ module berwick_attn (
   );
 
   attn_part u_part2 (
-    .core_clk     (core_clk),
+    .core_clk     (engine_clk),
     .core_rst     (south_partition_reset),
     .fill_valid   (south_fill_valid[1]),
     .fill_kind    (south_fill_kind),
@@ -713,7 +779,7 @@ module berwick_attn (
   );
 
   attn_part u_part3 (
-    .core_clk     (core_clk),
+    .core_clk     (engine_clk),
     .core_rst     (north_partition_reset),
     .fill_valid   (north_fill_valid[1]),
     .fill_kind    (north_fill_kind),

@@ -1,5 +1,6 @@
 module fill_tracker (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         reset,
   input  logic         scan_en,
   input  logic         fill_valid,
@@ -24,6 +25,7 @@ module fill_tracker (
   input  logic [3:0]   release_tiles,
   input  logic [3:0]   release_buffers,
   output logic         beat_seen,
+  output logic         quiet,
   output logic [31:0]  beats,
   output logic [15:0]  last_errors
 );
@@ -38,19 +40,19 @@ module fill_tracker (
   localparam logic [1:0] SCALE = 2'd3;
   localparam logic [11:0] TILE_BEATS = 12'd296;
 
-  // pin registers
+  // pin registers, ahead of the park gate
   logic pin_clk;
   logic pin_valid;
   logic pin_last;
 
   clock_gate u_pin_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (fill_valid),
     .test_enable (scan_en),
     .gated_clk   (pin_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       pin_valid <= 1'b0;
     end else begin
@@ -309,6 +311,12 @@ module fill_tracker (
       credit <= settled && held_next < 5'd16 && free_next != 12'd0;
     end
   end
+
+  // nothing left to send or promise
+  logic promise_due;
+
+  assign promise_due = record_state[promise_record] == FREE && (length_known || pending_valid);
+  assign quiet = settled && !credit && !promise && !promise_due && (held == 5'd16 || free == 12'd0);
 
   // counters
   logic count_clk;

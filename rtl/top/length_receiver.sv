@@ -1,19 +1,22 @@
 module length_receiver (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        reset,
   input  logic        length_request,
   input  logic [15:0] length_data,
   output logic        length_acknowledge,
   output logic        pending_valid,
   output logic [15:0] pending_length,
-  input  logic        pending_take
+  input  logic        pending_take,
+  output logic        request,
+  output logic        quiet
 );
 
-  logic request;
   logic capture;
 
+  // ahead of the park gate, so that a request wakes the engine
   sync_2ff u_request_sync (
-    .clk (clk),
+    .clk (free_clk),
     .d   (length_request),
     .q   (request)
   );
@@ -43,5 +46,8 @@ module length_receiver (
       pending_length <= length_data;
     end
   end
+
+  // a length that waits for a free slot holds the acknowledge high without a change
+  assign quiet = !request && length_acknowledge == pending_valid;
 
 endmodule

@@ -1,5 +1,6 @@
 module query_loader (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         reset,
   input  logic         scan_en,
   input  logic         query_valid,
@@ -30,8 +31,10 @@ module query_loader (
 
   assign accept = query_valid && ready;
 
-  // group state
-  always_ff @(posedge clk) begin
+  // Group state runs ahead of the park gate with the pin registers, because it
+  // must count a beat on the edge that samples it, which may be the first
+  // edge after the gate has closed.
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       state <= LOAD;
       ready <= 1'b0;
@@ -72,7 +75,7 @@ module query_loader (
   assign group_ready = state == READY;
 
   // quantization may start at once, because a head's maximum is final long before its words are read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       quantize_start <= 1'b0;
     end else begin
@@ -80,18 +83,18 @@ module query_loader (
     end
   end
 
-  // pin registers
+  // pin registers, ahead of the park gate
   logic pin_clk;
   logic pin_last;
 
   clock_gate u_pin_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (pin_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       write_enable <= 1'b0;
     end else begin

@@ -12,7 +12,8 @@ module result_fifo (
   output logic [255:0] data,
   input  logic         pop,
   input  logic         result_ready,
-  output logic [31:0]  steps
+  output logic [31:0]  steps,
+  output logic         empty
 );
 
   // the oldest beat waits in the output register, up to three more behind it
@@ -28,6 +29,7 @@ module result_fifo (
   logic         head_last;
 
   assign space = reserved != 3'd4;
+  assign empty = !valid && reserved == 3'd0;
   assign head_load = push || (pop && stored != 2'd0);
   assign from_entry = stored != 2'd0;
   assign store = push && valid && !(pop && stored == 2'd0);

@@ -1,14 +1,17 @@
 module status_sender (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        reset,
   input  logic        scan_en,
   input  logic        busy,
   input  logic        parked,
+  input  logic        quiet,
   input  logic [31:0] steps,
   input  logic [31:0] beats,
   input  logic [31:0] errors,
   output logic        status_request,
   input  logic        status_acknowledge,
+  output logic        settled,
   output logic        snapshot_busy,
   output logic        snapshot_parked,
   output logic [31:0] snapshot_steps,
@@ -18,21 +21,30 @@ module status_sender (
 
   logic acknowledge;
   logic load;
+  logic keep;
+  logic snapshot_quiet;
 
+  // ahead of the park gate, so that a falling acknowledge wakes the engine
   sync_2ff u_acknowledge_sync (
-    .clk (clk),
+    .clk (free_clk),
     .d   (status_acknowledge),
     .q   (acknowledge)
   );
 
   assign load = !status_request && !acknowledge;
 
+  // A snapshot taken while the engine was quiet stays current until it wakes,
+  // so its request is held high after the acknowledge and the handshake rests.
+  // The bus side asks for it again by dropping the acknowledge.
+  assign keep = snapshot_quiet && quiet;
+  assign settled = status_request && acknowledge && keep;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       status_request <= 1'b0;
     end else if (load) begin
       status_request <= 1'b1;
-    end else if (acknowledge) begin
+    end else if (acknowledge && !keep) begin
       status_request <= 1'b0;
     end
   end
@@ -53,6 +65,7 @@ module status_sender (
     snapshot_steps <= steps;
     snapshot_beats <= beats;
     snapshot_errors <= errors;
+    snapshot_quiet <= quiet;
   end
 
 endmodule
