@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it, working concrete cases through it. A second
 round of cases on the plan followed. Each finding below held for the plan as
 it then stood. The fix is in "Berwick-ATTN specification" or "Berwick-ATTN
-interface", and the bench run named covers it.
+interface", and the bench run named covers it. Gating ``core_clk`` at its root
+for parking, after the top parked at 51.7% of its full-load power against the
+15% limit, was reviewed in the same way, and its cases are P1 to P6.
 Bench runs are selected by the plusargs listed in design.json.
 
 .. list-table::
@@ -141,3 +143,66 @@ Bench runs are selected by the plusargs listed in design.json.
      - A READ command reads one result beat, and is issued only against a
        reserved entry of a four-entry result buffer.
      - ``+test=stress``: ``result_ready`` held low for 100 to 300 cycles
+   * - P1
+     - With the ``hclk`` half of the handshakes gated by bus transfers, a
+       step that ends with no AHB access leaves the core's status request
+       (with ``PARKED`` set) at a synchronizer that gets no edge. No
+       acknowledge returns, the park gate never closes, and after a wake the
+       first status read is stale.
+     - serious
+     - The ``hclk``-side synchronizers and the acknowledge that answers the
+       core stay on the free ``hclk``. Only the transfer and snapshot
+       registers are gated.
+     - ``+test=park_status``: parks with no AHB traffic, checks ``STATUS.PARKED``
+       and the stopped clock, then wakes and checks the first status read
+   * - P2
+     - ``ahb_hresetn`` is a synchronous reset. With the register file gated
+       and no transfer during the reset, gated flops keep their values, and a
+       read in the first cycle after release returns the old ``STEP_LEN``.
+     - serious
+     - ``ahb_hresetn`` opens every ``hclk`` gate. It also clears the status
+       acknowledge, which asks the parked core for its snapshot again.
+     - ``+test=park_ahb_reset``: AHB reset while parked, access in the first cycle
+       after release
+   * - P3
+     - The wake path from the pin registers to the root gate had no clock
+       budget. With the pin registers at a port-register latency of 500 to
+       600 ps at SS, the gate's enable misses setup above about 550 ps, and
+       moving the pin registers to the root instead leaves that latency as
+       skew to the second stations.
+     - serious
+     - At most 550 ps of insertion delay below the park gate to the port
+       registers, the always-on pin registers balanced to it by delay ahead
+       of their gates, and one OR gate from their valid flops to the gate's
+       enable.
+     - Checked in layout: sign-off setup on the park gate's enable at SS, and
+       the clock check of latency at the pin registers
+   * - P4
+     - After a core reset the gate could close with the credit register at
+       1, and a held ``fill_credit`` would count one credit every parked
+       cycle.
+     - minor
+     - The idle condition includes no credit due and the credit register
+       low.
+     - ``+test=park_credits``: exactly 16 credits after a core reset with no
+       fill traffic (once a length is pending) and none while parked, and
+       parking with credits held by the fabric
+   * - P5
+     - The reset synchronizer's output, asserted asynchronously, drove the
+       gate's enable and could glitch the root clock inside the latch's
+       setup window.
+     - minor
+     - The gate opens on a two-flop synchronized copy of the reset, and
+       ``core_rst_n`` has a minimum width of 4 cycles.
+     - ``+test=park_core_reset``: core reset while parked and in the cycle the
+       gate closes; crossing check at sign-off
+   * - P6
+     - "First station" could be read as the first spine station, leaving the
+       pin registers below the gate, so a beat sampled while parked was lost
+       after its credit had been spent.
+     - minor
+     - The fill and query pin registers, and the query group state, are in
+       the always-on group.
+     - ``+test=park_wake_fill`` and ``+test=park_wake_query``: a beat in the first cycle
+       after the gate closes. ``+test=park_wake_length``: a ``STEP_LEN`` write wakes
+       the engine

@@ -290,6 +290,8 @@ completed after the fill tracker took the length, which is up to 6 ``hclk``
 cycles after the take. ``BUSY``, ``PARKED``, ``STEPS``, ``BEATS`` and ``ERRORS``
 are a snapshot of core-side state that a second handshake refreshes about
 every 8 ``hclk`` cycles, so they lag the core by up to 12 ``hclk`` cycles.
+While the engine is parked the handshake rests and the snapshot is not
+refreshed, because none of these fields can change until the engine wakes.
 ``STEPS``, ``BEATS`` and ``ERRORS`` are cleared by the core reset and wrap at
 2^32 (the error counts saturate).
 
@@ -297,16 +299,65 @@ Parking
 -------
 
 When no step is in progress and the next step cannot start (no quantized
-query group, or no tile), the engine parks: the partitions' clocks and the
-top's gated groups stop, and only the sequencer, fill tracker, crossings and
-AHB logic run. ``STATUS.PARKED`` is then 1. A fill beat, a query beat or a
-new step wakes the engine with no loss; the first transfer after parking is
-taken as in normal operation.
+query group, or no tile), the engine parks and its clock stops at the root.
+Only the reset synchronizers, the pin registers' valids, the query group
+state, the park controller and the core side of the crossings keep running,
+and the AHB subordinate answers as usual. Parking and waking are seen at the
+ports only as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or field
+     - While parked
+   * - ``query_ready``
+     - Holds its value. It is 1 when the query buffer is free (no group, or a
+       group partly received) and 0 when a quantized group waits for its
+       tiles.
+   * - ``fill_credit``
+     - 0. The engine parks only with no credit due, so the fabric holds
+       every credit it can be given for the promised tiles, 16 at most, and
+       none after a core reset with no step length pending.
+   * - ``result_valid``
+     - 0, because the engine parks only with the result buffer empty.
+   * - ``STATUS.PARKED``
+     - 1. The engine's clock stops only after the ``hclk`` side has taken a
+       snapshot with ``PARKED`` set.
+   * - ``STATUS.BUSY``, ``STEPS``, ``BEATS``, ``ERRORS``
+     - The values of that snapshot, which are current.
+
+A fill beat (sent against a credit) or a query beat (taken with
+``query_ready``) wakes the engine in the cycle that samples it, and is taken,
+counted and forwarded with the latencies of "Fill", "Query" and the
+specification's latency table, exactly as when running. So is a beat in the
+first cycle after the clock has stopped. A ``STEP_LEN`` write wakes the engine
+through the length handshake, and ``LEN_PENDING`` and the credit flow then
+behave as in "Step sequence". ``STATUS.PARKED`` reads 0 from the first
+snapshot after a fill beat, a query beat or the start of a step, and 1 again
+once the engine has parked. A ``STEP_LEN`` write alone leaves it at 1, even
+while the engine runs to return credits for the new length.
+
+A ``core_rst_n`` while parked, or in the cycle in which the clock stops, acts
+as in "Resets": ``query_ready`` and ``fill_credit`` fall at once and the
+engine wakes to take the reset. After release the engine
+returns no credit until a step length is pending and parks again, with
+``STATUS.PARKED`` at 1.
+
+An ``ahb_hresetn`` while parked clears the snapshot fields to 0. In the first
+``hclk`` cycle after release the AHB side takes the parked snapshot again, so
+a read whose address phase is in that cycle returns ``STATUS.PARKED`` at 1,
+the held ``STEPS``, ``BEATS`` and ``ERRORS``, and ``STEP_LEN`` at 0. The core
+wakes for this handshake only, and parks again.
+
+``scan_en`` opens the clock for shift whether or not the engine is parked.
+The state after shift is not defined, and a core reset must follow it.
 
 Resets
 ------
 
-``core_rst_n`` resets everything on ``core_clk``. From the moment it asserts,
+``core_rst_n`` resets everything on ``core_clk`` and must be held low for at
+least 4 ``core_clk`` cycles, so that it also reaches a parked engine (see the
+specification's "Clocks and resets"). From the moment it asserts,
 ``query_ready``, ``fill_credit`` and ``result_valid`` are low; a transfer in
 the cycle of assertion is void on both sides, because the fabric's side of
 the three links is reset by the same reset. The fabric's credit count then

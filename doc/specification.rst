@@ -493,11 +493,111 @@ side that the core is in reset.
 ``ahb_hresetn`` is a synchronous reset of the AHB logic, released
 synchronously by the AHB system and timed like the other AHB inputs.
 
-The partition's clock gate stops the partition while the engine is parked.
-Finer gates cover the query register, score buffer, lane sums and copy bank,
-and at the top the fill, query, command and partial-result stations, the
-quantizer and the combine unit. Every gate takes ``scan_en`` as its test
-enable.
+Parking gates ``core_clk`` once, at its root at the south end of the spine,
+by the park gate ``u_park_gate`` (a clock-gate wrapper). Everything on
+``core_clk`` is below it, the four partitions' clock pins included, except
+a small always-on group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Always-on logic
+     - Free-running flops
+   * - Core reset synchronizer ``u_core_reset_sync`` and its two-flop
+       synchronized copy ``u_core_reset_wake``
+     - 4
+   * - Park controller ``u_park_controller``
+     - 4
+   * - Core-side synchronizers of the length request and the status
+       acknowledge
+     - 4
+   * - Fill pin register: valid
+     - 1
+   * - Query pin register: valid, and the group state that counts beats and
+       drives ``query_ready``
+     - 11
+
+That is 24 free-running flops. The pin registers' data flops (513 for fill,
+263 for query) are clocked through gates of their own that open only in a
+cycle with a valid, so they take no clock while parked. The query group
+state is in the group because it must count a beat on the edge that samples
+it, which can be the first edge after the gate has closed.
+
+The engine is idle when the sequencer is parked (no step in progress and
+none able to start, 15 quiet cycles), no valid is in any pin register,
+station or command register, the quantizer is done, the result buffer is
+empty with nothing reserved, the fill tracker has no credit due, its credit
+register low and no tile to promise, the length handshake is at rest, and
+the status handshake is at rest on a snapshot that the ``hclk`` side has
+taken with ``PARKED`` set. A length that waits for a free buffer leaves its
+handshake at rest. The park controller closes the gate once the engine has
+been idle for 8 consecutive cycles. That is longer than a PARK command takes
+from the sequencer to the partitions' clock enables, so the partitions stop
+their own clocks before the root stops. The sequencer's ``parked`` state and
+its PARK command are unchanged.
+
+The gate opens on any of these:
+
+- a valid captured by the fill or query pin register, which bypasses the
+  controller's register, so the gate passes the next edge, when the station
+  takes the beat
+- the synchronized length request
+- a status acknowledge that falls while the core's request is high, which is
+  how the ``hclk`` side asks for the snapshot again
+- the two-flop synchronized copy of the core reset, and the controller's own
+  reset from it
+- ``scan_en``, the gate's test enable
+
+The reset synchronizer's output is never used to open the gate, because it
+asserts at any time and could glitch the gate's latch. Parking adds no cycle
+to any latency bound of "Latency" and loses no transfer.
+
+While the engine is idle the status handshake rests with the core's request
+high and the ``hclk`` side's acknowledge high. The snapshot stays current,
+because nothing it shows can change until the engine wakes. A wake clears
+the idle condition, the core drops the request and the handshake runs on
+with fresh snapshots.
+
+``core_rst_n`` must stay low for at least 4 ``core_clk`` cycles. When it
+asserts while the gate is closed, the synchronized copy reaches the
+controller two edges later (three if the copy's first flop resolves late),
+the controller's register opens the gate one edge after that, and the first
+gated edge must still find the reset synchronizer's output high. That output
+stays high for two edges after release, so 3 cycles are needed and one more
+is margin. The gate then stays open until the reset has passed every
+station and the engine is idle again.
+
+``ahb_hresetn`` opens every gate on ``hclk`` while it is asserted, so that
+the synchronous reset reaches every flop. It clears the status acknowledge,
+which wakes a parked core until the ``hclk`` side has taken the held
+snapshot again, in the first ``hclk`` cycle after release.
+
+In mode ``shift`` the test enable opens the park gate and every finer gate,
+so every chain shifts whether or not the engine was parked. The state that
+shift leaves is not defined, and a core reset must follow it.
+
+The gate's enable is launched by the pin registers' valid flops at their
+clock latency L and captured near the root one period later. With clock to
+output, one OR gate, the wire to the root, the gate's setup, 22 ps of
+uncertainty and 5% OCV in the period, L must stay below 550 ps at SS. The
+clock tree therefore holds the insertion delay from ``core_clk`` to the
+top's port registers, below the park gate, to at most 550 ps at SS, and
+balances the always-on pin registers to the same latency with delay placed
+ahead of their data gates, never behind them. The pin registers, the credit
+register and the second stations then see no skew between them. Both figures
+are checked after the clock tree is built and at sign-off.
+
+On ``hclk`` the transfer registers of the AHB register file are gated by
+transfers and the snapshot registers by a take. The ``hclk``-side
+synchronizers of the core's requests, the status acknowledge and the length
+request run on the free ``hclk``, so a snapshot sent by the core is taken with
+no bus transfer.
+
+The partition's own clock gate stops the partition between passes and after
+a PARK command. Finer gates cover the query register, score buffer, lane
+sums and copy bank, and at the top the fill, query, command and
+partial-result stations, the quantizer and the combine unit. Every gate
+takes ``scan_en`` as its test enable.
 
 Test
 ----
