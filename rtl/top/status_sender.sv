@@ -22,7 +22,7 @@ module status_sender (
   logic acknowledge;
   logic load;
   logic keep;
-  logic snapshot_quiet;
+  logic snapshot_current;
 
   // ahead of the park gate, so that a falling acknowledge wakes the engine
   sync_2ff u_acknowledge_sync (
@@ -36,8 +36,18 @@ module status_sender (
   // A snapshot taken while the engine was quiet stays current until it wakes,
   // so its request is held high after the acknowledge and the handshake rests.
   // The bus side asks for it again by dropping the acknowledge.
-  assign keep = snapshot_quiet && quiet;
+  assign keep = snapshot_current && quiet;
   assign settled = status_request && acknowledge && keep;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      snapshot_current <= 1'b0;
+    end else if (load) begin
+      snapshot_current <= quiet;
+    end else if (!quiet) begin
+      snapshot_current <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -65,7 +75,6 @@ module status_sender (
     snapshot_steps <= steps;
     snapshot_beats <= beats;
     snapshot_errors <= errors;
-    snapshot_quiet <= quiet;
   end
 
 endmodule
