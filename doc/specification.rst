@@ -553,8 +553,9 @@ asserts at any time and could glitch the gate's latch. Parking adds no cycle
 to any latency bound of "Latency" and loses no transfer.
 
 While the engine is idle the status handshake rests with the core's request
-high and the ``hclk`` side's acknowledge high. The snapshot stays current,
-because nothing it shows can change until the engine wakes. A wake clears
+high and the ``hclk`` side's acknowledge high. The snapshot is kept only if
+the engine has been idle from its load to the acknowledge, and it then stays
+current, because nothing it shows can change until the engine wakes. A wake clears
 the idle condition, the core drops the request and the handshake runs on
 with fresh snapshots.
 
@@ -585,7 +586,7 @@ top's port registers, below the park gate, to at most 550 ps at SS, and
 balances the always-on pin registers to the same latency with delay placed
 ahead of their data gates, never behind them. The pin registers, the credit
 register and the second stations then see no skew between them. Both figures
-are checked after the clock tree is built and at sign-off.
+are for the clock checks after the clock tree is built and at sign-off.
 
 On ``hclk`` the transfer registers of the AHB register file are gated by
 transfers and the snapshot registers by a take. The ``hclk``-side
