@@ -53,7 +53,12 @@ export SCAN_CHAINS = core_clk {0 1 2 3}
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder spends skew on timing unless it is bounded; the port
 # registers must stay within 30 ps of the mean arrival.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+# SLVT clock buffers: the park gate's enable is captured one period after
+# the pin registers launch it, which holds the tree's insertion below 550 ps
+# at SS (the partition's own tree went from 414 to 288 ps mean)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+	-buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+	-root_buf BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL = $(SCRIPTS)/clock_tree_before.tcl
 export POST_CTS_TCL = $(SCRIPTS)/clock_tree_after.tcl
 # scan links join flops on one leaf after the tree and are timed inside the

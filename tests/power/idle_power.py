@@ -56,13 +56,13 @@ def read_results(paths):
         with open(path) as text:
             for line in text:
                 fields = line.split()
-                if len(fields) != 6 or fields[2] not in WINDOWS:
+                if len(fields) != 10 or fields[2] not in WINDOWS:
                     raise Failure(f"{path}: line not understood: {line.strip()}")
-                level, instance, window, power, cells, pins = fields
+                level, instance, window, power, cells, pins = fields[:6]
                 key = (level, instance, window)
                 if key in results:
                     raise Failure(f"{path}: {instance} {window} given twice")
-                results[key] = (float(power), int(cells), int(pins))
+                results[key] = (float(power), int(cells), int(pins), tuple(float(value) for value in fields[6:]))
     return results
 
 
@@ -85,6 +85,15 @@ def print_table(arguments):
         verdict = "FAIL" if ratio > LIMIT else "pass"
         failed |= ratio > LIMIT
         print(f"{level:<13} {instance:<13} {idle[0]:>9.3f} {busy[0]:>9.3f} {ratio:>7.1%} {LIMIT:>6.0%}   {verdict}")
+    print()
+    print(f"{'idle split (mW)':<27} {'clock tree':>10} {'always-on':>10} {'hclk':>10} {'leakage':>10} {'other':>10}")
+    for level, instance in ROWS:
+        idle = results.get((level, instance, "idle"))
+        if idle is None:
+            continue
+        clock, always_on, hclk, leakage = idle[3]
+        other = idle[0] - clock - always_on - hclk - leakage
+        print(f"{level + ' ' + instance:<27} {clock:>10.3f} {always_on:>10.3f} {hclk:>10.3f} {leakage:>10.3f} {other:>10.3f}")
     print("idle power: " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

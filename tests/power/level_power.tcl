@@ -49,6 +49,69 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Groups for the idle split. The clock tree is its buffers and gates. The
+# always-on group is every register on core_clk that the tree reaches
+# without passing the park gate, and the hclk domain every register on hclk.
+proc clock_cell {inst} {
+    expr {[get_property $inst is_clock_gate]
+        || [string match clkbuf_* [get_full_name $inst]] || [string match clkload* [get_full_name $inst]]}
+}
+proc registers_below {net stop} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set inst [get_property $pin instance]
+            if {[get_full_name $inst] eq $stop} continue
+            if {[get_property $inst is_sequential] && ![get_property $inst is_clock_gate]} {
+                dict set found [get_full_name $inst] 1
+            } elseif {[string match *_ASAP7_75t_* [get_property $inst ref_name]]} {
+                foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+                    set next [get_nets -quiet -of_objects $output]
+                    if {$next ne ""} {
+                        lappend nets $next
+                    }
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+set clock_cells {}
+foreach cell [get_cells *] {
+    if {[string match *_ASAP7_75t_* [get_property $cell ref_name]] && [clock_cell $cell]} {
+        lappend clock_cells $cell
+    }
+}
+set always_on {}
+if {$level eq "berwick_attn"} {
+    if {[get_cells -quiet u_park_gate.u_icg] eq ""} {
+        fail "no park gate u_park_gate.u_icg"
+    }
+    foreach name [registers_below [get_nets -of_objects [get_ports core_clk]] u_park_gate.u_icg] {
+        lappend always_on [get_cells $name]
+    }
+}
+set hclk_registers {}
+if {[get_ports -quiet hclk] ne ""} {
+    foreach name [registers_below [get_nets -of_objects [get_ports hclk]] ""] {
+        lappend hclk_registers [get_cells $name]
+    }
+}
+puts "power $level: [llength $clock_cells] clock tree cells, [llength $always_on] always-on registers, [llength $hclk_registers] hclk registers"
+
+proc group_power {cells scene index} {
+    set sum 0.0
+    foreach cell $cells {
+        set sum [expr {$sum + [lindex [sta::instance_power $cell $scene] $index]}]
+    }
+    return $sum
+}
+
 set lines {}
 foreach {window instance scope file} $activities {
     # Activities are read after the clocks, because the reader scales each
@@ -88,8 +151,21 @@ foreach {window instance scope file} $activities {
         fail "no standard-cell power for $instance in $window"
     }
 
+    # dynamic power of the groups, and leakage of every standard cell
+    set clock_power [group_power $clock_cells $scene 3]
+    set clock_power [expr {$clock_power - [group_power $clock_cells $scene 2]}]
+    set always_on_power [expr {[group_power $always_on $scene 3] - [group_power $always_on $scene 2]}]
+    set hclk_power [expr {[group_power $hclk_registers $scene 3] - [group_power $hclk_registers $scene 2]}]
+    set leakage [lindex [sta::design_power $scene] 2]
+    foreach cell [get_cells *] {
+        if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+            set leakage [expr {$leakage - [lindex [sta::instance_power $cell $scene] 2]}]
+        }
+    }
+
     report_power > [file rootname $result]_${instance}_$window.rpt
-    lappend lines [format "%s %s %s %.6f %d %d" $level $instance $window [expr {$total * 1e3}] $cells $annotated]
+    lappend lines [format "%s %s %s %.6f %d %d %.6f %.6f %.6f %.6f" $level $instance $window [expr {$total * 1e3}] $cells $annotated \
+        [expr {$clock_power * 1e3}] [expr {$always_on_power * 1e3}] [expr {$hclk_power * 1e3}] [expr {$leakage * 1e3}]]
     puts [format "power %s %s %s: %.3f mW in %d standard cells, %d pins annotated" \
         $level $instance $window [expr {$total * 1e3}] $cells $annotated]
 }
