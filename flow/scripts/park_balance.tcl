@@ -71,6 +71,10 @@ if {$park_gate ne "NULL"} {
     set start [mean_arrival $early]
     puts [format "park: %d registers ahead of the gate at %.1f ps, %d below it at %.1f ps" \
         [llength $early] $start [llength $late] $target]
+}
+
+# the tree builder may have balanced them already
+if {$park_gate ne "NULL" && $target - $start > 15.0} {
 
     # the ungated sinks onto one net, driven from the gate's own clock net
     set x 0
