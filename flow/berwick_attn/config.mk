@@ -65,9 +65,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
 	-root_buf BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL = $(SCRIPTS)/clock_tree_before.tcl
 export POST_CTS_TCL = $(SCRIPTS)/clock_tree_after.tcl
-# scan links join flops on one leaf after the tree and are timed inside the
-# block, so they get only the margin that flat timing takes from its paths
-export SCAN_HOLD_MARGIN = 6
+# scan links join flops on one leaf after the tree, and the top's own paths
+# read the same in flat timing, so they keep only a few ps
+export SCAN_HOLD_MARGIN = 3
 # Detailed routing took up to 9 ps of setup from the global route's
 # estimate, on the long chain outputs to the south edge.
 export SETUP_SLACK_MARGIN = 15
