@@ -27,3 +27,6 @@ layout = $(LAYOUT) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD
 
 # one session of the place-and-route tool on a script, for views and checks
 SESSION = /usr/local/bin/laypnr -exit -no_init
+
+# synthesis with every module kept, for cells and area by unit
+SYNTHESIZE_UNITS = gatesyn tools/unit_sizes.tcl
