@@ -255,3 +255,25 @@ $(addprefix check-clocks-,$(CLOCK_RUNS)): check-clocks-%:
 	status=$$?; cat $(CLOCK_CHECKS)/clocks_$*.txt 2> /dev/null; \
 	grep -E "^(clocks |Error)" $(CLOCK_CHECKS)/clocks_$*.log | tail -n 1; \
 	test $$status -eq 0 && grep -q "^clocks .*: PASS$$" $(CLOCK_CHECKS)/clocks_$*.log
+
+# Cells and area by unit, from a synthesis of each level that keeps its
+# modules apart, written into the specification's table
+UNITS = build/units
+UNITS_PART_VIEW ?= $(PART)/views/attn_part_slow.lib
+
+.PHONY: unit-sizes
+unit-sizes: $(UNITS)/attn_part/attn_part.v $(UNITS)/berwick_attn/berwick_attn.v flow/scripts/unit_sizes.py
+	flow/scripts/unit_sizes.py doc/specification.rst $$(git rev-parse --short HEAD) \
+		attn_part $(UNITS)/attn_part/attn_part.v $(PART)/synth/cells.txt \
+		berwick_attn $(UNITS)/berwick_attn/berwick_attn.v $(TOP)/synth/cells.txt
+
+$(UNITS)/attn_part/attn_part.v: $(PART_RTL) constraints/attn_part.sdc tools/unit_sizes.tcl
+	mkdir -p $(UNITS)
+	$(SYNTHESIZE_UNITS) attn_part constraints/attn_part.sdc $(UNITS)/attn_part -- $(PART_RTL) \
+		> $(UNITS)/attn_part.log 2>&1 || (tail -20 $(UNITS)/attn_part.log; false)
+
+$(UNITS)/berwick_attn/berwick_attn.v: $(TOP_RTL) constraints/berwick_attn.sdc tools/unit_sizes.tcl $(UNITS_PART_VIEW)
+	mkdir -p $(UNITS)
+	$(SYNTHESIZE_UNITS) berwick_attn constraints/berwick_attn.sdc $(UNITS)/berwick_attn attn_part $(UNITS_PART_VIEW) \
+		-- $(TOP_RTL) > $(UNITS)/berwick_attn.log 2>&1 || (tail -20 $(UNITS)/berwick_attn.log; false)
+

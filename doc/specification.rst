@@ -509,3 +509,250 @@ stitched by location after global placement: four chains per partition
 partitions' (chain 4p + c is chain c of ``u_partp``). The reset synchronizers
 are left off the chains, and registers use synchronous resets, because the
 kit's scan flop has no asynchronous reset.
+
+Sizes
+-----
+
+The requirements estimated 73,000 cells a partition and 28,000 at the top.
+At 64 lanes the partition synthesizes to about 103,000 cells and the top to
+about 37,000, about 450,000 with the four copies, and these figures replace
+the estimates. The table splits each level's synthesized cells by unit, so
+that the excess can be traced. More than half of the partition is in the
+output fold, the value accumulator and the online softmax, whose FP32 fold
+lanes, lane sums, copy bank and 128-entry score buffer do not shrink with
+the lanes. More than half of the top is in the combine unit, mostly its FP32
+adders and stored partial results. The top's cells outside any unit are
+mostly inverters (4,121).
+
+The pass keeps every module, so its total can differ a little from the flat
+synthesis that the layout starts from. Both totals are given.
+
+.. unit sizes begin
+
+Made by ``make unit-sizes`` at commit 9fcc5bf, from a synthesis of each level at SS that keeps every module, with logic optimised across the modules' borders.
+
+``attn_part``: 102,765 standard cells and 14 macros or partitions, 102,779 in all, against 102,779 in the level's own flat synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 16 10 16
+
+   * - Unit
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Macros
+     - Share of cells
+   * - ``u_output_fold``
+     - 22,623
+     - 3,864
+     - 3,094
+     - 2
+     - 22.0%
+   * - ``u_value_accumulator``
+     - 20,118
+     - 5,450
+     - 3,082
+     -
+     - 19.6%
+   * - ``u_online_softmax``
+     - 16,373
+     - 6,081
+     - 2,923
+     -
+     - 15.9%
+   * - ``u_tile_memory``
+     - 12,422
+     - 3,724
+     - 1,848
+     - 12
+     - 12.1%
+   * - ``u_outlier_gather``
+     - 10,348
+     - 1,183
+     - 1,403
+     -
+     - 10.1%
+   * - ``u_dot_product_array``
+     - 6,608
+     - 296
+     - 835
+     -
+     - 6.4%
+   * - ``u_query_register``
+     - 5,594
+     - 3,630
+     - 1,309
+     -
+     - 5.4%
+   * - ``u_fill_port``
+     - 4,813
+     - 1,463
+     - 733
+     -
+     - 4.7%
+   * - Outside any unit
+     - 2,216
+     - 877
+     - 328
+     -
+     - 2.2%
+   * - ``u_pass_control``
+     - 1,646
+     - 567
+     - 261
+     -
+     - 1.6%
+   * - ``u_command_input_gate``, ``u_fill_input_gate``, ``u_partition_gate``, ``u_query_input_gate``
+     - 4
+     - 0
+     - 1
+     -
+     - 0.0%
+   * - Total
+     - 102,765
+     - 27,135
+     - 15,817
+     - 14
+     - 100%
+
+``berwick_attn``: 37,408 standard cells and 5 macros or partitions, 37,413 in all, against 37,413 in the level's own flat synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 16 10 16
+
+   * - Unit
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Macros
+     - Share of cells
+   * - ``u_combine``
+     - 20,854
+     - 6,051
+     - 3,142
+     -
+     - 55.7%
+   * - Outside any unit
+     - 4,540
+     - 6
+     - 229
+     - 4
+     - 12.1%
+   * - ``u_query_quantizer``
+     - 2,698
+     - 658
+     - 415
+     -
+     - 7.2%
+   * - ``u_result_fifo``
+     - 1,998
+     - 1,070
+     - 412
+     -
+     - 5.3%
+   * - ``u_fill_tracker``
+     - 1,323
+     - 716
+     - 266
+     -
+     - 3.5%
+   * - ``u_step_sequencer``
+     - 1,032
+     - 381
+     - 176
+     -
+     - 2.8%
+   * - ``u_query_loader``
+     - 1,023
+     - 408
+     - 182
+     -
+     - 2.7%
+   * - ``u_query_buffer``
+     - 912
+     - 257
+     - 145
+     - 1
+     - 2.4%
+   * - ``u_north_fill``
+     - 528
+     - 524
+     - 153
+     -
+     - 1.4%
+   * - ``u_south_fill``
+     - 528
+     - 524
+     - 153
+     -
+     - 1.4%
+   * - ``u_registers``
+     - 428
+     - 136
+     - 63
+     -
+     - 1.1%
+   * - ``u_north_query``
+     - 284
+     - 283
+     - 83
+     -
+     - 0.8%
+   * - ``u_south_query``
+     - 284
+     - 283
+     - 83
+     -
+     - 0.8%
+   * - ``u_north_result``
+     - 266
+     - 260
+     - 77
+     -
+     - 0.7%
+   * - ``u_south_result``
+     - 266
+     - 260
+     - 77
+     -
+     - 0.7%
+   * - ``u_south_command``
+     - 139
+     - 137
+     - 40
+     -
+     - 0.4%
+   * - ``u_north_command``
+     - 138
+     - 137
+     - 40
+     -
+     - 0.4%
+   * - ``u_status_sender``
+     - 109
+     - 101
+     - 30
+     -
+     - 0.3%
+   * - ``u_length_receiver``
+     - 52
+     - 20
+     - 9
+     -
+     - 0.1%
+   * - ``u_core_reset_hclk``, ``u_core_reset_sync``
+     - 6
+     - 4
+     - 2
+     -
+     - 0.0%
+   * - Total
+     - 37,408
+     - 12,216
+     - 5,777
+     - 5
+     - 100%
+
+.. unit sizes end
