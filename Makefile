@@ -277,3 +277,55 @@ $(UNITS)/berwick_attn/berwick_attn.v: $(TOP_RTL) constraints/berwick_attn.sdc to
 	$(SYNTHESIZE_UNITS) berwick_attn constraints/berwick_attn.sdc $(UNITS)/berwick_attn attn_part $(UNITS_PART_VIEW) \
 		-- $(TOP_RTL) > $(UNITS)/berwick_attn.log 2>&1 || (tail -20 $(UNITS)/berwick_attn.log; false)
 
+# Hand-off views of each level from its final database: GDS, LEF, netlist,
+# Liberty and SPEF per corner, and the SDC of each mode. The partition's LEF
+# and Liberty are copies of the abstract that the top's layout and sign-off
+# read, and the top's Liberty is written the same way, one session a corner.
+# The kit's extraction rules hold one corner, so every corner's SPEF is the
+# flow's one extraction.
+VIEWS = build/views
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+.PHONY: views views-attn_part views-berwick_attn
+views: views-attn_part views-berwick_attn
+views-attn_part: $(call view_files,attn_part)
+views-berwick_attn: $(call view_files,berwick_attn)
+
+# GDS, netlist, SPEF and the modes' SDC of a level: level, results, cells that
+# the GDS must hold with content
+define level_views
+$(VIEWS)/$(1)/$(1).gds: $(2)/6_final.gds flow/scripts/check_gds.py
+	mkdir -p $$(@D)
+	klayout -zz -rd gds=$$< -rd top=$(1) -rd cells="$(3)" -r flow/scripts/check_gds.py > $$@.log 2>&1 || (cat $$@.log; false)
+	cat $$@.log
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1).v: $(2)/6_final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1)_%.spef: $(2)/6_final.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(2)/6_final.spef constraints/$(1).sdc flow/scripts/mode_sdc.tcl
+	mkdir -p $$(@D)
+	$$(call layout,$(1)) MODE=$$* SDC_OUT=$(CURDIR)/$$@ RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl \
+		RUN_LOG_NAME_STEM=sdc_$$* run > $$@.log 2>&1 || (tail -20 $$@.log; false)
+	test -s $$@
+endef
+$(eval $(call level_views,attn_part,$(PART_RESULTS),))
+$(eval $(call level_views,berwick_attn,$(TOP_RESULTS),attn_part))
+
+$(addprefix $(VIEWS)/attn_part/,$(notdir $(PART_VIEWS))): $(VIEWS)/attn_part/%: $(PART)/views/%
+	mkdir -p $(@D)
+	cp $< $@
+
+TOP_VIEWS = $(VIEWS)/berwick_attn/berwick_attn.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/berwick_attn/berwick_attn_$(corner).lib)
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/scripts/abstract.tcl constraints/berwick_attn.sdc $(PART_VIEWS)
+	mkdir -p $(VIEWS)/berwick_attn
+	for corner in $(VIEW_CORNERS); do \
+		$(call layout,berwick_attn) CORNERS=$$corner ABSTRACT_STAGE=6_final TIMING_VIEW=1 VIEWS=$(CURDIR)/$(VIEWS)/berwick_attn \
+			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run \
+			> $(VIEWS)/berwick_attn/abstract_$$corner.log 2>&1 || (tail -20 $(VIEWS)/berwick_attn/abstract_$$corner.log; exit 1) || exit 1; \
+	done
