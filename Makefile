@@ -329,3 +329,21 @@ $(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/scri
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run \
 			> $(VIEWS)/berwick_attn/abstract_$$corner.log 2>&1 || (tail -20 $(VIEWS)/berwick_attn/abstract_$$corner.log; exit 1) || exit 1; \
 	done
+
+# Figures of the integration notes: pins from the views' LEF, analyses from
+# the sign-off reports and the project's own checks, and the partitions'
+# budget slack from flat timing. Each reads the last run's reports as they
+# stand, and a missing report fails.
+ANALYSIS_RUN ?= Fourth layout and whole sign-off runs
+
+.PHONY: pin-table analysis-figures
+pin-table: $(VIEWS)/attn_part/attn_part.lef $(VIEWS)/berwick_attn/berwick_attn.lef flow/scripts/pin_groups.py
+	flow/scripts/pin_groups.py doc/integration.rst pins attn_part $(word 1,$^) berwick_attn $(word 2,$^)
+
+analysis-figures:
+	flow/scripts/analysis_figures.py doc/integration.rst --run "$(ANALYSIS_RUN)" \
+		--part-report $(IR_PART_REPORT) --top-report $(IR_TOP_REPORT) \
+		--part-clocks $(CLOCK_CHECKS)/clocks_attn_part-slow.txt $(CLOCK_CHECKS)/clocks_attn_part-fast.txt \
+		--top-clocks $(CLOCK_CHECKS)/clocks_berwick_attn-slow.txt $(CLOCK_CHECKS)/clocks_berwick_attn-fast.txt \
+		--idle $(POWER)/table.txt --part-netlist $(PART_RESULTS)/6_final.v --top-netlist $(TOP_RESULTS)/6_final.v \
+		--flat $(TIMING)/flat_func_slow.txt $(TIMING)/flat_func_fast.txt

@@ -1,0 +1,686 @@
+Berwick-ATTN integration notes
+==============================
+
+Berwick-ATTN is delivered to chip integration as one hard block,
+``berwick_attn``, 523.476 um by 503.28 um, which holds four placed copies of
+the hardened partition ``attn_part`` about a spine of top logic. Every signal
+pin is on the south edge and the supplies are the M9 straps. The block runs
+``core_clk`` at 740.7 ps and its AHB-Lite registers on ``hclk`` at 2.0 ns.
+Its ports, registers and transfer rules are in "Berwick-ATTN interface" and
+its function in "Berwick-ATTN specification".
+
+The design is not signed off. The top fails its share of the static drop and
+the idle power limit, and both are open (see "Analyses"). The figures below
+come from the runs named with them, most from the record "Fourth layout and
+whole sign-off runs" (layout of commit f3d003e). Those in generated tables
+are written by make targets from the reports and are refreshed with them.
+
+Views
+-----
+
+``make views`` writes the views of both levels into build/views/LEVEL/ from
+each level's final database. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - The flow's merged GDS. The top's holds the four partitions' layout,
+       and KLayout checks that the ``attn_part`` cell is placed four times
+       and holds its own wires and instances.
+   * - ``LEVEL.lef``
+     - Abstract with pins, obstructions on every layer the level uses, and
+       the supply straps as pins.
+   * - ``LEVEL.v``
+     - Routed netlist with the scan chains stitched. ``make
+       check-equivalence`` proves it equal to the RTL.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing views at SS, TT and FF, each written in a session of its own
+       from the routed database and its parasitics.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the routed design. The kit's extraction rules hold one
+       corner, so the three files are the same extraction.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of each mode as sign-off reads them, written out with
+       the clocks propagated and the port budgets tied to the register
+       nearest the mean clock arrival.
+
+The partition's LEF and Liberty are copies of the abstract that the top's
+layout, synthesis and sign-off read (``make abstract``). The top's Liberty is
+written the same way. With several corners in one session every view would
+take the slow corner's clock to output, so each corner has its own session.
+
+The memories have no layout in the kit. Their cells in both GDS files are
+empty, and the real macros' layout must be merged before tape-out. Their
+timing models have a typical view only, which every corner uses.
+
+Pins
+----
+
+The top's pins lie on the south edge under the spine, between the two
+partition columns. The partition's pins lie on its spine edge, which is east
+in its own frame. ``u_part0`` and ``u_part1`` are placed R0 and ``u_part2``
+and ``u_part3`` MY, so that every partition's pins face the spine.
+
+.. pins begin
+
+``attn_part``, 221.238 by 243.000 um, from its LEF view:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 12 28 14
+
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+     - Position (um)
+     - Direction
+   * - ``qry_*``
+     - 283
+     - east
+     - M4
+     - y 72.8 to 207.7
+     - in
+   * - ``fill_*``
+     - 523
+     - east
+     - M4
+     - y 82.3 to 152.4
+     - in
+   * - ``cmd_*``
+     - 68
+     - east
+     - M4
+     - y 97.3 to 143.2
+     - in
+   * - ``prt_*``
+     - 130
+     - east
+     - M4
+     - y 99.1 to 145.7
+     - out
+   * - ``scan_*``
+     - 8
+     - east
+     - M4
+     - y 106.7 to 136.1
+     - in, out
+   * - ``core_clk``
+     - 1
+     - east
+     - M4
+     - y 121.5 to 121.5
+     - in
+   * - ``scan_en``
+     - 1
+     - east
+     - M4
+     - y 135.8 to 135.8
+     - in
+   * - ``core_rst``
+     - 1
+     - east
+     - M4
+     - y 139.0 to 139.0
+     - in
+   * - ``VDD``
+     - 46 shapes
+     - over the core
+     - M6
+     -
+     - power
+   * - ``VSS``
+     - 46 shapes
+     - over the core
+     - M6
+     -
+     - ground
+
+``berwick_attn``, 523.476 by 503.280 um, from its LEF view:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 12 28 14
+
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+     - Position (um)
+     - Direction
+   * - ``scan_*``
+     - 40
+     - south
+     - M3, M5, M7
+     - x 226.7 to 296.8
+     - in, out
+   * - ``ahb_*``
+     - 94
+     - south
+     - M3, M5, M7
+     - x 227.1 to 296.2
+     - in, out
+   * - ``result_*``
+     - 259
+     - south
+     - M3, M5, M7
+     - x 228.8 to 270.9
+     - in, out
+   * - ``fill_*``
+     - 515
+     - south
+     - M3, M5, M7
+     - x 242.3 to 273.5
+     - in, out
+   * - ``scan_en``
+     - 1
+     - south
+     - M3
+     - x 261.7 to 261.7
+     - in
+   * - ``core_clk``
+     - 1
+     - south
+     - M5
+     - x 261.8 to 261.8
+     - in
+   * - ``core_rst_n``
+     - 1
+     - south
+     - M3
+     - x 266.8 to 266.8
+     - in
+   * - ``hclk``
+     - 1
+     - south
+     - M3
+     - x 273.0 to 273.0
+     - in
+   * - ``query_*``
+     - 259
+     - south
+     - M3, M5, M7
+     - x 274.8 to 292.5
+     - in, out
+   * - ``VDD``
+     - 25 shapes
+     - over the core
+     - M9
+     -
+     - power
+   * - ``VSS``
+     - 25 shapes
+     - over the core
+     - M9
+     -
+     - ground
+
+.. pins end
+
+Made by ``make pin-table`` from the LEF views of the layout of commit
+f3d003e, rebuilt unchanged at commit 9fcc5bf. The top
+routes M1 to M7 and crosses the partitions on M7 only. The partitions route
+M1 to M6. M8 and M9 carry the top's supply mesh.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 46
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Insertion from the pin to the registers
+   * - ``core_clk``
+     - 740.7 ps, 10 ns in ``shift``
+     - 22 ps, 8 ps
+     - 709.5 ps at SS, 525.9 ps at TT and 418.7 ps at FF, mean of the
+       top's registers
+   * - ``hclk``
+     - 2.0 ns, 10 ns in ``shift``
+     - 60 ps, 8 ps
+     - 100.5 ps at SS, 70.3 ps at TT and 53.2 ps at FF
+
+The two clocks are asynchronous. ``core_clk`` enters the middle of the
+spine's south edge on M5 and runs up a trunk in the spine to the top's
+register groups and to each partition's clock pin. ``hclk`` has a small tree
+of its own at the south end of the spine. The insertion figures are the
+sign-off clock check's (run "Fourth layout and whole sign-off runs"), and the
+Liberty views carry the same latency as clock tree paths.
+
+The stream and AHB ports are timed from the mean clock arrival at the
+block's registers, not from the pin: 300 ps of input delay and 335 ps of
+output delay on the ``core_clk`` streams and 0.9 ns each way on AHB-Lite. In
+mode ``func`` the chain ends take a tenth of their clock's period (74 ps on
+``core_clk``, 200 ps for chain 19 on ``hclk``), and in mode ``shift`` every
+port takes 30% of 10 ns.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Clock
+     - Behaviour at the ports
+   * - ``core_rst_n``
+     - asynchronous assertion
+     - Clears every ``core_clk`` register. From the moment it asserts,
+       ``query_ready``, ``fill_credit`` and ``result_valid`` are low.
+   * - ``ahb_hresetn``
+     - ``hclk``, synchronous
+     - Resets the AHB subordinate and its side of the crossings. It must be
+       released synchronously to ``hclk`` by the AHB system.
+
+The core reset is released in this order:
+
+1. ``core_rst_n`` rises and a two-flop synchronizer at the south end of the
+   spine releases the core reset on ``core_clk``.
+2. The reset then travels through the same stations as the commands, so the
+   four partitions' ``core_rst`` fall on the same cycle, three cycles after
+   the synchronizer's output. The top's fill, query, sequencer and combine
+   groups leave reset on the same edge.
+3. The fabric's side of the fill, query and result links is reset by the
+   same reset, so a transfer in the cycle of assertion is void on both
+   sides and the fabric's credit count starts at zero.
+4. The engine returns its first credit no earlier than 16 ``core_clk``
+   cycles after the release, and only once a new step length is pending. It
+   then returns 16 credits on consecutive cycles. The fabric's side of the
+   fill link must have left reset by then, or it misses credits that are
+   never sent again.
+5. ``STATUS.CORE_RESET`` reads 1 from the assertion until two ``hclk``
+   cycles after the release, and ``STEP_LEN`` writes are refused meanwhile.
+
+The two resets need no order between them. The reset simulation
+(``make check-reset``) holds each reset for 16 cycles and checks every
+control output known after it.
+
+Power grid and bumps
+--------------------
+
+The top's grid has M7 straps every 10.8 um and M8 and M9 straps every
+21.6 um, joined down to the spine's M5 and M6 grid and, through the M6 to M7
+vias, to each partition's M6 straps, which are the partition's supply pins.
+The partition's own grid has M5 straps every 2.16 um and M6 straps every
+5.4 um over M1 and M2 rails.
+
+The top's drop analysis assumes flip-chip bumps: 16 um pads, each rail's
+43.2 um apart both ways with the other rail's between them. A bump feeds
+the M9 straps of its own net under its pad, at points 2 um apart along each
+strap, 1,272 points on VDD and 1,188 on VSS. ``flow/scripts/bump_sources.py``
+writes the points from the routed top's DEF into the top's sign-off
+configuration, so a new grid needs the points written again. The chip's
+bump map must give at least this density over the block, or the drop
+figures below do not hold. The partition's own analysis feeds each rail
+ideally at its M6 pin shapes, and the two levels' drops add.
+
+Parking
+-------
+
+The engine parks between decode steps, when no step is in progress and the
+next cannot start. ``STATUS.PARKED`` then reads 1. A fill beat, a query beat
+or a new step length wakes it with no loss, and the first transfer after
+parking is taken as in normal operation.
+
+In the layout of these views each partition stops its own gated clock, but
+the ``core_clk`` trunk, its buffers and about 680 top flops keep running
+while parked, which puts the top's idle power at 51.7% of full load. A park
+gate at the root of ``core_clk`` is being added, and the specification will
+describe the ports as follows:
+
+- The gate closes only when the engine is idle: no step in progress or able
+  to start, nothing in any station, slot queue, fold or reply, the result
+  buffer empty, no credit due with ``fill_credit`` low, no handshake in
+  progress, and a status snapshot with ``PARKED`` set taken on the ``hclk``
+  side, after a fixed number of idle cycles that the specification sets.
+- The fill and query pin registers stay on the ungated clock. A valid that
+  they capture opens the gate for the next edge, so parking adds no cycle to
+  any latency bound and loses no transfer.
+- The synchronized length request, a status request from ``hclk``, a
+  synchronized copy of the core reset and ``scan_en`` open the gate as well.
+- ``query_ready`` and ``fill_credit`` hold their values while parked.
+- ``core_rst_n`` must be held long enough for the gate to open and every
+  synchronous reset to be seen, and the specification will state that
+  minimum width.
+- On ``hclk`` only the register file is gated by AHB transfers. The
+  synchronizers of the core's requests run on the ungated clock, and
+  ``ahb_hresetn`` forces every ``hclk`` gate on.
+
+These figures await the layout with the park gate: the idle power of both
+levels, the top's clock insertion (the wake path needs the insertion below
+the gate to the port registers under about 550 ps at SS, where the present
+tree has 709.5 ps), and with it every clock latency in "Clocks" and
+"Partition abstract".
+
+Timing exceptions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Constraint
+     - Reason
+   * - ``set_max_delay 740.7 -ignore_clock_latency`` between ``core_clk``
+       and ``hclk`` both ways, with their hold checks cut
+     - Every path between the clocks runs through a four-phase request and
+       acknowledge handshake behind two-flop synchronizers, with the data
+       held while the request is high. It must settle within one core
+       period, and hold between unrelated clocks has no meaning.
+   * - ``set_max_delay 740.7 -ignore_clock_latency`` from ``core_rst_n``,
+       with its hold check cut, in both modes
+     - The reset asserts asynchronously into one synchronizer on each clock
+       and forces the stream handshakes low at once.
+   * - ``set_case_analysis`` on ``scan_en`` (0 in ``func``, 1 in ``shift``)
+     - The modes. The flow itself leaves ``scan_en`` free, so that the shift
+       paths get hold repair, and the hand-off SDC holds it as sign-off does.
+   * - 10% cell derate on the memories (``fakeram*``)
+     - The memories have a typical view only. Every other cell and net has
+       5% OCV.
+
+The partition has no exception but the case analysis of ``scan_en``. The
+crossings that sign-off accepts (the two handshakes, the core reset into its
+synchronizers and the held length and status data) are listed with their
+reasons in the top's sign-off configuration.
+
+Partition abstract
+------------------
+
+The partition is one layout placed four times, so every port has one budget
+that must hold in all four placements. Each port is registered on both
+sides: a path across the boundary runs from a spine station to a partition
+input register, or from a partition output register to a station, in one
+period less the setup uncertainty (718.7 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 22 10 22
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Driver
+     - Load (fF)
+     - Clock
+   * - ``fill_*``, ``qry_*``, ``cmd_*``, ``core_rst``
+     - 0 to 296
+     -
+     - ``BUFx2_ASAP7_75t_R``
+     -
+     - ``core_clk``
+   * - ``prt_*``
+     -
+     - 0 to 296
+     -
+     - 5
+     - ``core_clk``
+   * - ``scan_in*``, ``scan_out*`` in ``func``
+     - 0 to 74
+     - 0 to 74
+     - ``BUFx2_ASAP7_75t_R``
+     - 5
+     - ``core_clk``
+   * - every port in ``shift``
+     - 0 to 3,000
+     - 0 to 3,000
+     - ``BUFx2_ASAP7_75t_R``
+     - 5
+     - ``core_clk`` at 10 ns
+   * - ``scan_en``
+     - held at 0 in ``func``, 1 in ``shift``
+     -
+     - ``BUFx2_ASAP7_75t_R``
+     -
+     -
+   * - ``core_clk``
+     - clock, 740.7 ps
+     -
+     - ``BUFx2_ASAP7_75t_R``
+     -
+     - insertion to match, below
+
+The delays count from the partition's mean clock arrival at its registers,
+as ``at_mean_arrival`` ties them to the register nearest that mean. They
+are the partition's constraints (constraints/attn_part.sdc) and its sign-off
+configuration's port items (signoff/attn_part.toml), which hold the same
+figures.
+
+The spine's share is 40% of the period, 296 ps. A station sits between the
+two rows' pins of one bit, about 250 um apart, so its longest leg is about
+125 um along the spine and 35 um across it. At SS that leg takes about 60 ps
+of clock to output and 80 ps of repeated wire, and 296 ps covers it with
+about 30 ps of skew between the spine's flops and the partition's. The
+partition keeps 422.7 ps for its input buffer, the hold buffers of the fast
+corner and the setup time of a port register at the spine edge. The chain
+ends carry nothing in mode ``func``, yet paths run from them to a first scan
+flop that may lie deep in a column, so they get a tenth of the period. The
+shift budgets are 30% of the shift period, as at the top.
+
+The budgets hold in every placement only because the clock arrives alike at
+all four. The top must deliver ``core_clk`` to each partition pin so that
+the pin's arrival plus the partition's own insertion lies within 30 ps of the
+top's registers that face that partition. The partition's insertion, taken
+from its Liberty view at the slew of its pin, is 409.6 ps at SS and 239.4 ps
+at FF, and its sign-off puts the mean of its registers at 416.5 ps (SS),
+308.3 ps (TT) and 245.9 ps (FF) after the pin. Its port registers lie within
+16.0 ps (SS) and 28.1 ps (FF) of that mean, against 30 ps. In the present top
+the pins are reached at 268 to 272 ps at SS and 152 to 162 ps at FF, and the
+facing registers lie within 15.7 ps (SS) and 12.8 ps (FF) of the partitions'
+insertion (``make check-clocks``, run "Fourth layout and whole sign-off
+runs"). These latencies await the layout with the park gate.
+
+The partition's sign-off checks its side of every budget, and only flat
+timing sees whether the top keeps to its side. The table gives the slack
+that each placement leaves against the partition's registers in flat timing.
+The north row's fill and query stations stand far down the spine and spend
+more than the top's 296 ps, which the partition's input registers at the pins
+absorb ("Berwick-ATTN bus plan", Port budget).
+
+.. budget slack begin
+
+Setup slack at SS and hold slack at FF in ps, mode func, of the run "Fourth layout and whole sign-off runs", made by ``make analysis-figures`` from the reports of ``make check-flat-timing``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 16
+
+   * - Port group
+     - ``u_part0`` (R0, south)
+     - ``u_part1`` (R0, north)
+     - ``u_part2`` (MY, south)
+     - ``u_part3`` (MY, north)
+     - Least
+   * - ``fill_*``
+     - 156.8 / 85.3
+     - 94.5 / 121.0
+     - 164.8 / 87.6
+     - 96.1 / 129.0
+     - 94.5 / 85.3
+   * - ``qry_*``
+     - 150.8 / 104.4
+     - 101.4 / 126.5
+     - 199.6 / 75.4
+     - 106.0 / 92.0
+     - 101.4 / 75.4
+   * - ``cmd_*``
+     - 302.3 / 81.2
+     - 208.5 / 83.6
+     - 295.6 / 83.3
+     - 167.7 / 87.7
+     - 167.7 / 81.2
+   * - ``core_rst``
+     - 229.4 / 104.3
+     - 121.7 / 169.9
+     - 231.7 / 102.4
+     - 123.5 / 168.6
+     - 121.7 / 102.4
+   * - ``scan_in*``
+     - 189.8 / 66.2
+     - 151.9 / 108.5
+     - 184.7 / 68.7
+     - 140.9 / 114.6
+     - 140.9 / 66.2
+   * - ``prt_*``
+     - 41.7 / 58.6
+     - 158.7 / 51.7
+     - 59.3 / 56.2
+     - 160.6 / 46.7
+     - 41.7 / 46.7
+   * - ``scan_out*``
+     - 209.1 / 117.5
+     - 167.6 / 200.7
+     - 128.9 / 120.4
+     - 147.2 / 206.8
+     - 128.9 / 117.5
+
+.. budget slack end
+
+``core_clk`` and ``scan_en`` have no data budget. In mode ``shift`` the least
+flat slack over the whole design is 342.7 ps of setup at SS and 7.7 ps of
+hold at FF.
+
+The Liberty views are written without derates and without the port drivers.
+The top derates the view's arcs as it derates any cell, so a derated view
+would count the OCV twice, and the tree builder would balance the top's
+registers to a derated insertion. The reader adds its own port drivers,
+which the view would otherwise count a second time. The views therefore
+leave out:
+
+- OCV, which the reader must apply, as the top does with 5% on the arcs
+- the 10% derate of the memories, which no port path crosses, because every
+  port is registered
+- crosstalk, which no analysis of this design includes
+- any corner of the memories but typical, because the kit has no other
+
+Analyses
+--------
+
+Each figure is from the run named, on the layout of commit f3d003e. Figures
+that rest on the memories' typical-only models or on the requirements' memory
+power estimates are estimates. That covers both drop figures, both full-load
+figures, and every path through a memory. The top's sign-off also counts
+each partition at the power of its own run, through the abstract, so the
+top's drop is an estimate too.
+
+.. analysis figures begin
+
+Figures of the run "Fourth layout and whole sign-off runs", made by ``make analysis-figures``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 34 12 24
+
+   * - Analysis
+     - Level
+     - Figure
+     - Limit
+     - Method
+   * - Static drop
+     - ``attn_part``
+     - VDD 0.33%, VSS 0.34%
+     - 0.7%
+     - sign-off drop check, feeds at the M6 pins; memory power estimated
+   * - Static drop
+     - ``berwick_attn``
+     - VDD 6.63%, VSS 5.96%
+     - 2.3%
+     - sign-off drop check, feeds at the bumps, each partition at its own run's power; memory power estimated
+   * - Static drop
+     - sum
+     - VDD 6.96%, VSS 6.30%
+     - 3%
+     - ``make check-ir-sum`` on the two reports
+   * - Full-load power at TT
+     - ``attn_part``
+     - 148.9 mW, of which 87.1 mW in memories
+     -
+     - sign-off power check over the sustained window; memory power estimated
+   * - Full-load power at TT
+     - ``berwick_attn``
+     - 607.9 mW, of which 601.8 mW in memories and partitions
+     -
+     - sign-off power check over the sustained window; memory power estimated
+   * - Idle against full load, standard cells at TT
+     - ``attn_part``
+     - 0.7% (0.433 of 62.379 mW, worst of 4 instances)
+     - 15%
+     - ``make check-idle-power``, parked and sustained windows of the workload
+   * - Idle against full load, standard cells at TT
+     - ``berwick_attn``
+     - 51.7% (3.367 of 6.510 mW)
+     - 15%
+     - ``make check-idle-power``, parked and sustained windows of the workload
+   * - SLVT share of cells
+     - ``attn_part``
+     - 12.8% of 134,899
+     - 35%
+     - ``make check-vt`` on the final netlist
+   * - SLVT share of cells
+     - ``berwick_attn``
+     - 8.8% of 55,925
+     - 35%
+     - ``make check-vt`` on the final netlist
+   * - Clock insertion, ``core_clk``
+     - ``attn_part``
+     - 416.5 ps at SS, 308.3 at TT, 245.9 at FF (mean of the registers)
+     -
+     - sign-off clock check
+   * - Skew at the port registers
+     - ``attn_part``
+     - 16.0 ps at SS and 28.1 ps at FF from the mean; 32.0 ps in sign-off at FF
+     - 30 ps; 37.0 ps in sign-off
+     - ``make check-clocks``, sign-off clock check
+   * - Clock insertion, ``core_clk``
+     - ``berwick_attn``
+     - 709.5 ps at SS, 525.9 at TT, 418.7 at FF (mean of the top's registers)
+     -
+     - sign-off clock check
+   * - Skew at the port registers
+     - ``berwick_attn``
+     - 11.2 ps in sign-off at FF; registers facing a partition within 15.7 ps (SS) and 12.8 ps (FF) of its insertion
+     - 37.0 ps; 30 ps
+     - sign-off clock check, ``make check-clocks``
+   * - Utilization
+     - ``attn_part``
+     - 54.4% of the core less macros, 67.2% with memories
+     - 72% (placement density)
+     - ``make check-clocks``, from the routed database
+   * - Utilization
+     - ``berwick_attn``
+     - 19.6% of the core less macros, 86.8% with partitions and memory
+     - 65% (placement density)
+     - ``make check-clocks``, from the routed database
+
+.. analysis figures end
+
+The top's drop is the partitions' current (about 870 mA from the bumps to
+the partitions' M6 pins), and trial grids with M7, M8 and M9 straps every
+5.4 um read 2.40% and 1.91%, not yet in the layout. The top's idle power is
+open until the park gate is in. The partition's port register figure of
+28.1 ps at FF is close to its 30 ps bound.
+
+What was not checked
+--------------------
+
+- The views themselves were not read back by any consumer. The top's
+  Liberty and LEF were not used to time or place the block in a larger
+  design, and the hand-off SDC files were not read by sign-off, which
+  derives its modes from the constraints.
+- Crosstalk was not analyzed at either level or in flat timing.
+- The DRC deck judges a sample of windows on each run: 115 of the
+  partition's 575 and 541 of the top's 2,703 in the last whole runs.
+- The memories' layout is absent from the GDS, and their timing rests on a
+  typical view.
+- Electromigration of the supply straps was not analyzed.
+- In mode ``shift`` flat timing holds the clock gates' test enables at 0,
+  because the analyzer passes no clock through a gate whose test enable is
+  held at 1.
+- The top's mutation score is 83% against 85% (open).
