@@ -347,3 +347,19 @@ analysis-figures:
 		--top-clocks $(CLOCK_CHECKS)/clocks_berwick_attn-slow.txt $(CLOCK_CHECKS)/clocks_berwick_attn-fast.txt \
 		--idle $(POWER)/table.txt --part-netlist $(PART_RESULTS)/6_final.v --top-netlist $(TOP_RESULTS)/6_final.v \
 		--flat $(TIMING)/flat_func_slow.txt $(TIMING)/flat_func_fast.txt
+
+# The views read back: each level's netlist linked to the kit's cells and,
+# at the top, the partition's Liberty, with its SPEF and a mode's SDC. A
+# constraint that matches nothing or a negative slack fails.
+VIEW_CHECKS = $(foreach level,attn_part berwick_attn,$(level)-func-slow $(level)-func-fast $(level)-shift-typical)
+VIEW_STA ?= sta -no_init -no_splash -threads 3 -exit
+
+.PHONY: check-views $(addprefix check-views-,$(VIEW_CHECKS))
+check-views: $(addprefix check-views-,$(VIEW_CHECKS))
+
+$(addprefix check-views-,$(VIEW_CHECKS)): check-views-%:
+	words="$(subst -, ,$*)" && set -- $$words && \
+	LEVEL=$$1 MODE=$$2 CORNER=$$3 VIEWS=$(VIEWS) $(VIEW_STA) tests/views/read_views.tcl > $(VIEWS)/check_$*.log 2>&1; \
+	status=$$?; grep "^views " $(VIEWS)/check_$*.log; \
+	if grep "^Warning.*\.sdc" $(VIEWS)/check_$*.log; then echo "views $*: FAIL, constraints that match nothing"; exit 1; fi; \
+	test $$status -eq 0 && grep -q "^views .*: PASS$$" $(VIEWS)/check_$*.log

@@ -14,3 +14,14 @@ read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp $::env(SDC_OUT)
+
+# The writer names the slow library in every driving cell, which a reader at
+# another corner cannot find, so the cell is left to each corner's own
+# library as in the constraints.
+set file [open $::env(SDC_OUT)]
+set text [read $file]
+close $file
+regsub -all {(set_driving_cell) -library \S+} $text {\1} text
+set file [open $::env(SDC_OUT) w]
+puts -nonewline $file $text
+close $file
