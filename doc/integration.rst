@@ -53,6 +53,13 @@ layout, synthesis and sign-off read (``make abstract``). The top's Liberty is
 written the same way. With several corners in one session every view would
 take the slow corner's clock to output, so each corner has its own session.
 
+``make check-views`` reads the views back: each level's netlist linked to
+the kit's cells, the top with the partition's Liberty, with its SPEF and one
+mode's SDC, at SS and FF in mode ``func`` and at TT in mode ``shift``. It
+fails on a constraint that matches nothing and on negative slack. In the
+record "Hand-off views" every read passed, with setup and hold within
+0.1 ps of the flow's own figures at the top.
+
 The memories have no layout in the kit. Their cells in both GDS files are
 empty, and the real macros' layout must be merged before tape-out. Their
 timing models have a typical view only, which every corner uses.
@@ -464,6 +471,10 @@ ends carry nothing in mode ``func``, yet paths run from them to a first scan
 flop that may lie deep in a column, so they get a tenth of the period. The
 shift budgets are 30% of the shift period, as at the top.
 
+The driver (``BUFx2_ASAP7_75t_R``) and the load (5 fF) are those that every
+port of both levels is given. In the top the stations reach the pins through
+repeaters and wire, which only flat timing sees.
+
 The budgets hold in every placement only because the clock arrives alike at
 all four. The top must deliver ``core_clk`` to each partition pin so that
 the pin's arrival plus the partition's own insertion lies within 30 ps of the
@@ -585,27 +596,27 @@ Figures of the run "Fourth layout and whole sign-off runs", made by ``make analy
      - Method
    * - Static drop
      - ``attn_part``
-     - VDD 0.33%, VSS 0.34%
+     - VDD 0.33%, VSS 0.34%, estimate
      - 0.7%
      - sign-off drop check, feeds at the M6 pins; memory power estimated
    * - Static drop
      - ``berwick_attn``
-     - VDD 6.63%, VSS 5.96%
+     - VDD 6.63%, VSS 5.96%, estimate
      - 2.3%
      - sign-off drop check, feeds at the bumps, each partition at its own run's power; memory power estimated
    * - Static drop
      - sum
-     - VDD 6.96%, VSS 6.30%
+     - VDD 6.96%, VSS 6.30%, estimate
      - 3%
      - ``make check-ir-sum`` on the two reports
    * - Full-load power at TT
      - ``attn_part``
-     - 148.9 mW, of which 87.1 mW in memories
+     - 148.9 mW, of which 87.1 mW in memories, estimate
      -
      - sign-off power check over the sustained window; memory power estimated
    * - Full-load power at TT
      - ``berwick_attn``
-     - 607.9 mW, of which 601.8 mW in memories and partitions
+     - 607.9 mW, of which 601.8 mW in memories and partitions, estimate
      -
      - sign-off power check over the sustained window; memory power estimated
    * - Idle against full load, standard cells at TT
@@ -670,10 +681,10 @@ open until the park gate is in. The partition's port register figure of
 What was not checked
 --------------------
 
-- The views themselves were not read back by any consumer. The top's
-  Liberty and LEF were not used to time or place the block in a larger
-  design, and the hand-off SDC files were not read by sign-off, which
-  derives its modes from the constraints.
+- The views were read back by the timer alone. The top's Liberty and LEF
+  were not used to time or place the block in a larger design, and the
+  hand-off SDC files were not read by sign-off, which derives its modes
+  from the constraints.
 - Crosstalk was not analyzed at either level or in flat timing.
 - The DRC deck judges a sample of windows on each run: 115 of the
   partition's 575 and 541 of the top's 2,703 in the last whole runs.

@@ -262,3 +262,25 @@ the synthesis estimate. Cells exclude taps and fill.
      - 0
      - 55,925
      - Fourth layout and whole sign-off runs
+   * - Hand-off views, read back
+     - 625374b
+     - attn_part
+     - views, func at SS and FF
+     - +20.40
+     - 0
+     - +12.28
+     -
+     -
+     -
+     - Hand-off views
+   * - Hand-off views, read back
+     - 625374b
+     - berwick_attn
+     - views, func at SS and FF
+     - +9.77
+     - 0
+     - +7.68
+     -
+     -
+     -
+     - Hand-off views

@@ -136,20 +136,20 @@ def main():
 
     # static drop
     part_drop, top_drop = drop(part), drop(top)
-    rows.append(["Static drop", "``attn_part``", f"VDD {part_drop['VDD']:.2f}%, VSS {part_drop['VSS']:.2f}%",
+    rows.append(["Static drop", "``attn_part``", f"VDD {part_drop['VDD']:.2f}%, VSS {part_drop['VSS']:.2f}%, estimate",
                  "0.7%", "sign-off drop check, feeds at the M6 pins; memory power estimated"])
-    rows.append(["Static drop", "``berwick_attn``", f"VDD {top_drop['VDD']:.2f}%, VSS {top_drop['VSS']:.2f}%",
+    rows.append(["Static drop", "``berwick_attn``", f"VDD {top_drop['VDD']:.2f}%, VSS {top_drop['VSS']:.2f}%, estimate",
                  "2.3%", "sign-off drop check, feeds at the bumps, each partition at its own run's power; "
                  "memory power estimated"])
     rows.append(["Static drop", "sum", f"VDD {part_drop['VDD'] + top_drop['VDD']:.2f}%, "
-                 f"VSS {part_drop['VSS'] + top_drop['VSS']:.2f}%", "3%", "``make check-ir-sum`` on the two reports"])
+                 f"VSS {part_drop['VSS'] + top_drop['VSS']:.2f}%, estimate", "3%", "``make check-ir-sum`` on the two reports"])
 
     # full load and idle
     for level, report in (("attn_part", part), ("berwick_attn", top)):
         figures = report["figures"]
         rows.append(["Full-load power at TT", f"``{level}``",
                      f"{figures['power_mw']:.1f} mW, of which {figures['macro_power_mw']:.1f} mW in memories"
-                     + (" and partitions" if level == "berwick_attn" else ""),
+                     + (" and partitions" if level == "berwick_attn" else "") + ", estimate",
                      "", "sign-off power check over the sustained window; memory power estimated"])
     for level in ("attn_part", "berwick_attn"):
         entries = idle_figures.get(level)
