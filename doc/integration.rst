@@ -238,28 +238,26 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 22 46
+   :widths: 14 26 26 34
 
    * - Clock
      - Period
      - Uncertainty (setup, hold)
-     - Insertion from the pin to the registers
+     - Pin
    * - ``core_clk``
      - 740.7 ps, 10 ns in ``shift``
      - 22 ps, 8 ps
-     - 709.5 ps at SS, 525.9 ps at TT and 418.7 ps at FF, mean of the
-       top's registers
+     - south edge, M5, middle of the spine
    * - ``hclk``
      - 2.0 ns, 10 ns in ``shift``
      - 60 ps, 8 ps
-     - 100.5 ps at SS, 70.3 ps at TT and 53.2 ps at FF
+     - south edge, M3
 
-The two clocks are asynchronous. ``core_clk`` enters the middle of the
-spine's south edge on M5 and runs up a trunk in the spine to the top's
-register groups and to each partition's clock pin. ``hclk`` has a small tree
-of its own at the south end of the spine. The insertion figures are the
-sign-off clock check's (run "Fourth layout and whole sign-off runs"), and the
-Liberty views carry the same latency as clock tree paths.
+The two clocks are asynchronous. ``core_clk`` runs up a trunk in the spine
+to the top's register groups and to each partition's clock pin. ``hclk`` has
+a small tree of its own at the south end of the spine. The insertion from
+each pin to the registers at SS, TT and FF is given in "Analyses", and the
+Liberty views carry it as clock tree paths.
 
 The stream and AHB ports are timed from the mean clock arrival at the
 block's registers, not from the pin: 300 ps of input delay and 335 ps of
@@ -362,10 +360,10 @@ describe the ports as follows:
   ``ahb_hresetn`` forces every ``hclk`` gate on.
 
 These figures await the layout with the park gate: the idle power of both
-levels, the top's clock insertion (the wake path needs the insertion below
-the gate to the port registers under about 550 ps at SS, where the present
-tree has 709.5 ps), and with it every clock latency in "Clocks" and
-"Partition abstract".
+levels, and the top's clock insertion with every clock latency that follows
+from it. The wake path needs the insertion below the gate to the top's port
+registers under about 550 ps at SS, well below that of the present tree
+(see "Analyses").
 
 Timing exceptions
 -----------------
@@ -452,7 +450,7 @@ period less the setup uncertainty (718.7 ps).
      -
      - ``BUFx2_ASAP7_75t_R``
      -
-     - insertion to match, below
+     - insertion to match
 
 The delays count from the partition's mean clock arrival at its registers,
 as ``at_mean_arrival`` ties them to the register nearest that mean. They
@@ -478,15 +476,12 @@ repeaters and wire, which only flat timing sees.
 The budgets hold in every placement only because the clock arrives alike at
 all four. The top must deliver ``core_clk`` to each partition pin so that
 the pin's arrival plus the partition's own insertion lies within 30 ps of the
-top's registers that face that partition. The partition's insertion, taken
-from its Liberty view at the slew of its pin, is 409.6 ps at SS and 239.4 ps
-at FF, and its sign-off puts the mean of its registers at 416.5 ps (SS),
-308.3 ps (TT) and 245.9 ps (FF) after the pin. Its port registers lie within
-16.0 ps (SS) and 28.1 ps (FF) of that mean, against 30 ps. In the present top
-the pins are reached at 268 to 272 ps at SS and 152 to 162 ps at FF, and the
-facing registers lie within 15.7 ps (SS) and 12.8 ps (FF) of the partitions'
-insertion (``make check-clocks``, run "Fourth layout and whole sign-off
-runs"). These latencies await the layout with the park gate.
+top's registers that face that partition, and the partition keeps its port
+registers within 30 ps of its own mean. The partition's insertion, as its
+Liberty view gives it at the slew of the pin, the arrival at the four pins in
+the present top and both distances are given in "Analyses" (rows "Partition
+clock pins" and "Skew at the port registers"). These latencies await the
+layout with the park gate.
 
 The partition's sign-off checks its side of every budget, and only flat
 timing sees whether the top keeps to its side. The table gives the slack
@@ -659,6 +654,16 @@ Figures of the run "Fourth layout and whole sign-off runs", made by ``make analy
      - 11.2 ps in sign-off at FF; registers facing a partition within 15.7 ps (SS) and 12.8 ps (FF) of its insertion
      - 37.0 ps; 30 ps
      - sign-off clock check, ``make check-clocks``
+   * - Clock insertion, ``hclk``
+     - ``berwick_attn``
+     - 100.5 ps at SS, 70.3 at TT, 53.2 at FF
+     -
+     - sign-off clock check
+   * - Partition clock pins
+     - ``berwick_attn``
+     - reached at 267.9 to 272.0 ps (SS) and 152.1 to 162.3 ps (FF); the partition's view adds 409.0 ps (SS) and 239.2 ps (FF) to its registers
+     -
+     - ``make check-clocks``, the view's clock tree paths at the pin's slew
    * - Utilization
      - ``attn_part``
      - 54.4% of the core less macros, 67.2% with memories

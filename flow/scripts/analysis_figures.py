@@ -48,10 +48,11 @@ def clocks(path):
     match = re.search(r"port register farthest from the mean\s+([\d.]+) ps", content)
     if match:
         figures["farthest"] = float(match.group(1))
-    facing = [float(value) for value in
-              re.findall(r"^u_part\d\s+\d+(?:\s+[-\d.]+){5}\s+([\d.]+)\s+at most", content, re.M)]
-    if facing:
-        figures["facing"] = max(facing)
+    rows = re.findall(r"^u_part\d\s+\d+(?:\s+[-\d.]+){3}\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+at most", content, re.M)
+    if rows:
+        figures["pin"] = [float(pin) for pin, _, _ in rows]
+        figures["inside"] = [float(inside) for _, inside, _ in rows]
+        figures["facing"] = max(float(farthest) for _, _, farthest in rows)
     return figures
 
 
@@ -186,6 +187,17 @@ def main():
                  f"{skew:.1f} ps in sign-off at FF; registers facing a partition within "
                  f"{top_slow['facing']:.1f} ps (SS) and {top_fast['facing']:.1f} ps (FF) of its insertion",
                  f"{limit:.1f} ps; 30 ps", "sign-off clock check, ``make check-clocks``"])
+
+    arrival = {corner: 1000 * top["figures"][f"clock_arrival_hclk_func_{corner}_ns"] for corner in ("SS", "TT", "FF")}
+    rows.append(["Clock insertion, ``hclk``", "``berwick_attn``",
+                 f"{arrival['SS']:.1f} ps at SS, {arrival['TT']:.1f} at TT, {arrival['FF']:.1f} at FF", "",
+                 "sign-off clock check"])
+    rows.append(["Partition clock pins", "``berwick_attn``",
+                 f"reached at {min(top_slow['pin']):.1f} to {max(top_slow['pin']):.1f} ps (SS) and "
+                 f"{min(top_fast['pin']):.1f} to {max(top_fast['pin']):.1f} ps (FF); the partition's view adds "
+                 f"{sum(top_slow['inside']) / len(top_slow['inside']):.1f} ps (SS) and "
+                 f"{sum(top_fast['inside']) / len(top_fast['inside']):.1f} ps (FF) to its registers",
+                 "", "``make check-clocks``, the view's clock tree paths at the pin's slew"])
 
     # utilization
     for level, figures in (("attn_part", part_slow), ("berwick_attn", top_slow)):
