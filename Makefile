@@ -255,3 +255,111 @@ $(addprefix check-clocks-,$(CLOCK_RUNS)): check-clocks-%:
 	status=$$?; cat $(CLOCK_CHECKS)/clocks_$*.txt 2> /dev/null; \
 	grep -E "^(clocks |Error)" $(CLOCK_CHECKS)/clocks_$*.log | tail -n 1; \
 	test $$status -eq 0 && grep -q "^clocks .*: PASS$$" $(CLOCK_CHECKS)/clocks_$*.log
+
+# Cells and area by unit, from a synthesis of each level that keeps its
+# modules apart, written into the specification's table
+UNITS = build/units
+UNITS_PART_VIEW ?= $(PART)/views/attn_part_slow.lib
+
+.PHONY: unit-sizes
+unit-sizes: $(UNITS)/attn_part/attn_part.v $(UNITS)/berwick_attn/berwick_attn.v flow/scripts/unit_sizes.py
+	flow/scripts/unit_sizes.py doc/specification.rst $$(git rev-parse --short HEAD) \
+		attn_part $(UNITS)/attn_part/attn_part.v $(PART)/synth/cells.txt \
+		berwick_attn $(UNITS)/berwick_attn/berwick_attn.v $(TOP)/synth/cells.txt
+
+$(UNITS)/attn_part/attn_part.v: $(PART_RTL) constraints/attn_part.sdc tools/unit_sizes.tcl
+	mkdir -p $(UNITS)
+	$(SYNTHESIZE_UNITS) attn_part constraints/attn_part.sdc $(UNITS)/attn_part -- $(PART_RTL) \
+		> $(UNITS)/attn_part.log 2>&1 || (tail -20 $(UNITS)/attn_part.log; false)
+
+$(UNITS)/berwick_attn/berwick_attn.v: $(TOP_RTL) constraints/berwick_attn.sdc tools/unit_sizes.tcl $(UNITS_PART_VIEW)
+	mkdir -p $(UNITS)
+	$(SYNTHESIZE_UNITS) berwick_attn constraints/berwick_attn.sdc $(UNITS)/berwick_attn attn_part $(UNITS_PART_VIEW) \
+		-- $(TOP_RTL) > $(UNITS)/berwick_attn.log 2>&1 || (tail -20 $(UNITS)/berwick_attn.log; false)
+
+# Hand-off views of each level from its final database: GDS, LEF, netlist,
+# Liberty and SPEF per corner, and the SDC of each mode. The partition's LEF
+# and Liberty are copies of the abstract that the top's layout and sign-off
+# read, and the top's Liberty is written the same way, one session a corner.
+# The kit's extraction rules hold one corner, so every corner's SPEF is the
+# flow's one extraction.
+VIEWS = build/views
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+.PHONY: views views-attn_part views-berwick_attn
+views: views-attn_part views-berwick_attn
+views-attn_part: $(call view_files,attn_part)
+views-berwick_attn: $(call view_files,berwick_attn)
+
+# GDS, netlist, SPEF and the modes' SDC of a level: level, results, cells that
+# the GDS must hold with content
+define level_views
+$(VIEWS)/$(1)/$(1).gds: $(2)/6_final.gds flow/scripts/check_gds.py
+	mkdir -p $$(@D)
+	klayout -zz -rd gds=$$< -rd top=$(1) -rd cells="$(3)" -r flow/scripts/check_gds.py > $$@.log 2>&1 || (cat $$@.log; false)
+	cat $$@.log
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1).v: $(2)/6_final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1)_%.spef: $(2)/6_final.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)/$(1)_%.sdc: $(2)/6_final.odb $(2)/6_final.spef constraints/$(1).sdc flow/scripts/mode_sdc.tcl
+	mkdir -p $$(@D)
+	$$(call layout,$(1)) MODE=$$* SDC_OUT=$(CURDIR)/$$@ RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl \
+		RUN_LOG_NAME_STEM=sdc_$$* run > $$@.log 2>&1 || (tail -20 $$@.log; false)
+	test -s $$@
+endef
+$(eval $(call level_views,attn_part,$(PART_RESULTS),))
+$(eval $(call level_views,berwick_attn,$(TOP_RESULTS),attn_part))
+
+$(addprefix $(VIEWS)/attn_part/,$(notdir $(PART_VIEWS))): $(VIEWS)/attn_part/%: $(PART)/views/%
+	mkdir -p $(@D)
+	cp $< $@
+
+TOP_VIEWS = $(VIEWS)/berwick_attn/berwick_attn.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/berwick_attn/berwick_attn_$(corner).lib)
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/scripts/abstract.tcl constraints/berwick_attn.sdc $(PART_VIEWS)
+	mkdir -p $(VIEWS)/berwick_attn
+	for corner in $(VIEW_CORNERS); do \
+		$(call layout,berwick_attn) CORNERS=$$corner ABSTRACT_STAGE=6_final TIMING_VIEW=1 VIEWS=$(CURDIR)/$(VIEWS)/berwick_attn \
+			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run \
+			> $(VIEWS)/berwick_attn/abstract_$$corner.log 2>&1 || (tail -20 $(VIEWS)/berwick_attn/abstract_$$corner.log; exit 1) || exit 1; \
+	done
+
+# Figures of the integration notes: pins from the views' LEF, analyses from
+# the sign-off reports and the project's own checks, and the partitions'
+# budget slack from flat timing. Each reads the last run's reports as they
+# stand, and a missing report fails.
+ANALYSIS_RUN ?= Fourth layout and whole sign-off runs
+
+.PHONY: pin-table analysis-figures
+pin-table: $(VIEWS)/attn_part/attn_part.lef $(VIEWS)/berwick_attn/berwick_attn.lef flow/scripts/pin_groups.py
+	flow/scripts/pin_groups.py doc/integration.rst pins attn_part $(word 1,$^) berwick_attn $(word 2,$^)
+
+analysis-figures:
+	flow/scripts/analysis_figures.py doc/integration.rst --run "$(ANALYSIS_RUN)" \
+		--part-report $(IR_PART_REPORT) --top-report $(IR_TOP_REPORT) \
+		--part-clocks $(CLOCK_CHECKS)/clocks_attn_part-slow.txt $(CLOCK_CHECKS)/clocks_attn_part-fast.txt \
+		--top-clocks $(CLOCK_CHECKS)/clocks_berwick_attn-slow.txt $(CLOCK_CHECKS)/clocks_berwick_attn-fast.txt \
+		--idle $(POWER)/table.txt --part-netlist $(PART_RESULTS)/6_final.v --top-netlist $(TOP_RESULTS)/6_final.v \
+		--flat $(TIMING)/flat_func_slow.txt $(TIMING)/flat_func_fast.txt
+
+# The views read back: each level's netlist linked to the kit's cells and,
+# at the top, the partition's Liberty, with its SPEF and a mode's SDC. A
+# constraint that matches nothing or a negative slack fails.
+VIEW_CHECKS = $(foreach level,attn_part berwick_attn,$(level)-func-slow $(level)-func-fast $(level)-shift-typical)
+VIEW_STA ?= sta -no_init -no_splash -threads 3 -exit
+
+.PHONY: check-views $(addprefix check-views-,$(VIEW_CHECKS))
+check-views: $(addprefix check-views-,$(VIEW_CHECKS))
+
+$(addprefix check-views-,$(VIEW_CHECKS)): check-views-%:
+	words="$(subst -, ,$*)" && set -- $$words && \
+	LEVEL=$$1 MODE=$$2 CORNER=$$3 VIEWS=$(VIEWS) $(VIEW_STA) tests/views/read_views.tcl > $(VIEWS)/check_$*.log 2>&1; \
+	status=$$?; grep "^views " $(VIEWS)/check_$*.log; \
+	if grep "^Warning.*\.sdc" $(VIEWS)/check_$*.log; then echo "views $*: FAIL, constraints that match nothing"; exit 1; fi; \
+	test $$status -eq 0 && grep -q "^views .*: PASS$$" $(VIEWS)/check_$*.log
