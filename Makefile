@@ -159,13 +159,12 @@ signoff-attn_part signoff-berwick_attn: signoff-%:
 own-checks:
 	$(MAKE) -k -j1 $(OWN_CHECKS)
 
-# the README's pictures: the routed top, from the top's GDS
-PICTURE_HIDDEN = 1,2,3,7,10,11,12,13,16,17,18,19,20,21,25,80,85,88,90,97,98,100,235
-doc/images/berwick_attn.png: $(TOP_RESULTS)/6_final.gds flow/scripts/layout_picture.py
-	klayout -zz -rd gds=$< -rd png=$@ -rd hide=$(PICTURE_HIDDEN) -r flow/scripts/layout_picture.py
-# and the partition's, from its own GDS
-doc/images/attn_part.png: $(PART_RESULTS)/6_final.gds flow/scripts/layout_picture.py
-	klayout -zz -rd gds=$< -rd png=$@ -rd hide=$(PICTURE_HIDDEN) -r flow/scripts/layout_picture.py
+# the README's pictures, memories and pins from each level's routed DEF; the
+# top's partitions are drawn with the memories of the partition's own DEF
+doc/images/berwick_attn.png: $(TOP_RESULTS)/6_final.def $(PART_RESULTS)/6_final.def flow/scripts/layout_picture.py
+	klayout -zz -rd def_file=$< -rd part_def=$(PART_RESULTS)/6_final.def -rd lef=$(PLATFORM_DIR)/lef -rd png=$@ -r flow/scripts/layout_picture.py
+doc/images/attn_part.png: $(PART_RESULTS)/6_final.def flow/scripts/layout_picture.py
+	klayout -zz -rd def_file=$< -rd part_def= -rd lef=$(PLATFORM_DIR)/lef -rd png=$@ -r flow/scripts/layout_picture.py
 
 # flat timing of both levels, the partitions flat in the top, one mode and
 # corner a session; a negative slack fails unless tests/timing/known.txt names it
