@@ -1,10 +1,21 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV and 22 ps of setup uncertainty on ``core_clk``;
-hold is at the fast corner where the stage has a clock tree. Synthesis slack is
-the synthesis estimate. Cells exclude taps and fill.
+One row per run that decided something, with the record that tells its
+cause, fix and figures. Setup slack (WNS, TNS) is at SS (0.63 V, 100 C) with
+5% OCV and 22 ps of setup uncertainty on ``core_clk``, and hold is at FF
+wherever the stage has a clock tree. Synthesis slack is the synthesis estimate
+with the trial's 82 ps of uncertainty. A sign-off row gives the slack of the
+sign-off command's own timer, from the record or from runs/signoff.csv, and a
+row whose record gives no figure for a column leaves it empty.
+
+DRC counts the router's violations. In a sign-off row it counts the markers of
+the sign-off deck outside the rules that stock blocks break too, which are
+not judged, and the deck samples windows of the die. The area is the die
+outline, against goals of 53,761 um2 (``attn_part``) and 263,456 um2
+(``berwick_attn``). The first layout's record gives its outline only to
+0.1 um (221.2 by 243.0 um and 523.5 by 503.3 um), so its rows have no area.
+Cells exclude taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +29,9 @@ the synthesis estimate. Cells exclude taps and fill.
      - Hold (ps)
      - Overflow
      - DRC
+     - Die area (um2)
      - Cells
+     - Hold buffers
      - Record
    * - Trial synthesis, 128 lanes
      - 93ef99d
@@ -29,7 +42,9 @@ the synthesis estimate. Cells exclude taps and fill.
      -
      -
      -
+     -
      - 109,589
+     -
      - First synthesis
    * - Trial synthesis, 64 lanes
      - 93ef99d
@@ -40,9 +55,11 @@ the synthesis estimate. Cells exclude taps and fill.
      -
      -
      -
+     -
      - 96,266
+     -
      - First synthesis
-   * - Trial synthesis, partitions as boxes
+   * - Trial synthesis, partitions as black boxes
      - before bb5a388
      - berwick_attn
      - synthesis
@@ -51,19 +68,36 @@ the synthesis estimate. Cells exclude taps and fill.
      -
      -
      -
+     -
      - 44,567
+     -
      - First synthesis
-   * - Near/far adders, split row registers
+   * - Near and far adders, split row registers
      - e623549
      - attn_part
      - synthesis
-     - +63
+     - +3
+     -
      -
      -
      -
      -
      - 106,172
+     -
      - Partition timing
+   * - First mutation run
+     - bb5a388
+     - berwick_attn
+     - mutants, stopped: the workload failed in the open front end's reading
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Workload failing in the open front end's reading
    * - First layout
      - 209d5ed
      - attn_part
@@ -72,6 +106,8 @@ the synthesis estimate. Cells exclude taps and fill.
      - 0
      - -6.1 (ideal clocks)
      - 0
+     -
+     -
      -
      -
      - First layout
@@ -85,6 +121,8 @@ the synthesis estimate. Cells exclude taps and fill.
      - 0
      -
      -
+     -
+     -
      - First layout
    * - First layout
      - 209d5ed
@@ -95,7 +133,9 @@ the synthesis estimate. Cells exclude taps and fill.
      - +4.4
      - 0
      - 0
+     -
      - 129,712
+     - 15,941
      - First layout
    * - First layout
      - 209d5ed
@@ -105,6 +145,8 @@ the synthesis estimate. Cells exclude taps and fill.
      - -214.3
      - -1.2 (ideal clocks)
      - 0
+     -
+     -
      -
      -
      - First layout
@@ -118,6 +160,8 @@ the synthesis estimate. Cells exclude taps and fill.
      - 0
      -
      -
+     -
+     -
      - First layout
    * - First layout
      - 209d5ed
@@ -128,41 +172,127 @@ the synthesis estimate. Cells exclude taps and fill.
      - +5.4
      - 0
      - 0
+     -
      - 54,390
+     - 10,348
      - First layout
+   * - Mutation run, bench of 9b6af56
+     - 9b6af56
+     - attn_part
+     - mutants, 24 of 30 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants
+   * - Mutation run, bench of 9b6af56
+     - 9b6af56
+     - berwick_attn
+     - mutants, 22 of 30 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants
+   * - Mutation run, bench of c824c25
+     - c824c25
+     - attn_part
+     - mutants, 27 of 30 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants
+   * - Mutation run, bench of c824c25
+     - c824c25
+     - berwick_attn
+     - mutants, 25 of 30 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants
    * - Whole sign-off
      - 209d5ed
      - attn_part
-     - sign-off (22 checks passed)
+     - sign-off, 22 checks passed, mutants, rtl, power, drop, clocks and record failed
      - +3.0
      - 0
      - +4.7
-     - 0
-     - 0
+     -
+     - 0 (61,595 in stock rules)
+     -
      - 129,712
+     -
      - Partition sign-off
    * - Whole sign-off, stopped at 16 min
      - 209d5ed
      - berwick_attn
-     - sign-off (partial)
-     - met in func
-     - 0 in func
-     - met in func
-     - 0
+     - sign-off (partial), unread inputs, unlisted crossings, and recovery -2,956.6 ps and removal -98.1 ps in mode shift failed
+     -
+     -
+     -
+     -
+     -
      -
      - 54,390
+     -
      - Top sign-off, first attempt
-   * - Flat timing, func at SS
+   * - Flat timing, func at SS and FF
      - 6b7c834
      - both, flat
      - routed, router parasitics
      - -8.27
      - -121.62
-     - -1.22
-     - 0
-     - 0
-     - 184,102
+     - -9.73
+     -
+     -
+     -
+     -
+     -
      - Flat timing of the first layout
+   * - Memory clocks from the nearest leaf
+     -
+     - attn_part
+     - detailed route, extracted, not equal to the RTL
+     - -13.4 (sign-off -7.1)
+     -
+     - -7.1 (sign-off -5.7)
+     -
+     - 0
+     -
+     -
+     -
+     - Second layout
+   * - Memory clock buffers, M5 estimate, margins
+     -
+     - attn_part
+     - detailed route, extracted
+     - +8.2 (sign-off +15.4)
+     -
+     - +5.1 (sign-off -3.1)
+     -
+     - 0
+     -
+     -
+     -
+     - Second layout
    * - Second layout, routed repair
      - 2fe27ea
      - attn_part
@@ -170,8 +300,23 @@ the synthesis estimate. Cells exclude taps and fill.
      - +8.0
      - 0
      - +12.5
+     -
      - 0
+     -
+     -
+     - 21,813
+     - Second layout
+   * - Second layout, routed repair
+     - 2fe27ea
+     - berwick_attn
+     - detailed route, extracted
+     - +1.3
      - 0
+     - +8.5
+     -
+     - 0
+     -
+     -
      -
      - Second layout
    * - Second layout, views without derates
@@ -181,9 +326,11 @@ the synthesis estimate. Cells exclude taps and fill.
      - +6.7
      - 0
      - +8.1
-     - 0
+     -
      - 0
      -
+     -
+     - 14,267
      - Second layout
    * - Third layout
      - bdaab3b
@@ -192,76 +339,129 @@ the synthesis estimate. Cells exclude taps and fill.
      - +14.44
      - 0
      - +14.05
+     -
      - 0
-     - 0
+     -
      - 135,342
+     -
      - Third layout and partition sign-off
    * - Third layout
      - bdaab3b
      - berwick_attn
-     - detailed route, extracted
+     - detailed route, extracted, idle power 50.2% of full load
      - +16.87
      - 0
      - +7.08
+     -
      - 0
-     - 0
+     -
      - 57,189
+     -
+     - Third layout and partition sign-off
+   * - Whole sign-off, stopped at 77 min
+     - bdaab3b
+     - attn_part
+     - sign-off (partial), drop 0.88% (VDD) and 1.46% (VSS) against 0.7%
+     -
+     -
+     -
+     -
+     -
+     -
+     - 135,342
+     -
      - Third layout and partition sign-off
    * - Fourth layout, M5 straps 2.16 um apart
      - f3d003e
      - attn_part
-     - detailed route, extracted
+     - detailed route, extracted, drop 0.33% and 0.34%
      - +20.32
      - 0
      - +5.95
+     -
      - 0
-     - 0
+     - 53,761
      - 134,899
+     -
      - Fourth layout and whole sign-off runs
    * - Fourth layout
      - f3d003e
      - berwick_attn
-     - detailed route, extracted
+     - detailed route, extracted, idle power 51.7% of full load
      - +9.79
      - 0
      - +7.67
+     -
      - 0
-     - 0
+     - 263,455
      - 55,925
+     -
      - Fourth layout and whole sign-off runs
    * - Flat timing, func at SS and FF
      - f3d003e
      - both, flat
-     - routed, router parasitics
+     - routed, sign-off timer
      - +20.40
      - 0
      - +4.77
+     -
+     -
+     -
+     -
+     -
+     - Fourth layout and whole sign-off runs
+   * - Top grid trial, M8 and M9 every 5.4 um
+     - trial
+     - berwick_attn
+     - detailed route, drop 3.11% on both rails
+     - +5.5
+     -
+     -
+     -
      - 0
+     -
+     -
+     -
+     - Fourth layout and whole sign-off runs
+   * - Top grid trial, M7, M8 and M9 every 5.4 um
+     - trial
+     - berwick_attn
+     - detailed route, drop 2.40% (VDD) and 1.91% (VSS)
+     - +14.4
+     -
+     -
+     -
      - 0
+     -
+     -
      -
      - Fourth layout and whole sign-off runs
    * - Whole sign-off, recorded
      - f3d003e
      - attn_part
-     - sign-off (26 checks passed, 2 stale pending rows)
+     - sign-off, 26 checks passed, two stale pending rows failed
      - +23.8
      - 0
      - +10.7
-     - 0
-     - 0
+     -
+     - 0 (92,395 in stock rules, 115 of 575 windows)
+     - 53,761
      - 134,899
-     - Fourth layout and whole sign-off runs
+     -
+     - Fourth layout and whole sign-off runs, runs/signoff.csv
    * - Whole sign-off, recorded
      - f3d003e
      - berwick_attn
-     - sign-off (drop 6.63% fails)
-     - met
+     - sign-off, 25 checks passed, drop 6.63% (VDD) and 5.96% (VSS) failed
+     - +3.6
      - 0
-     - met
-     - 0
-     - 0
+     - +7.6
+     -
+     - 0 (415,114 in stock rules, 541 of 2,703 windows)
+     - 263,455
      - 55,925
-     - Fourth layout and whole sign-off runs
+     -
+     - Fourth layout and whole sign-off runs, runs/signoff.csv
    * - Hand-off views, read back
      - 625374b
      - attn_part
@@ -270,6 +470,8 @@ the synthesis estimate. Cells exclude taps and fill.
      - 0
      - +12.28
      -
+     -
+     - 53,761
      -
      -
      - Hand-off views
@@ -281,6 +483,8 @@ the synthesis estimate. Cells exclude taps and fill.
      - 0
      - +7.68
      -
+     -
+     - 263,455
      -
      -
      - Hand-off views

@@ -31,13 +31,59 @@ cells and memories, 18,489 um2 of cells once the flops are scan flops); with
 the smaller 64-lane RTL it starts at 61.7%. It is larger than the plan's
 190 x 210 um, so the die is larger than 450 x 445 um.
 
-Slack at SS and hold at FF through the stages (the table of runs has the
-figures): the partition was +17.5 ps placed, +11.4 ps after the clock tree and
--6.6 ps routed and extracted (TNS -28.6 ps, on
-``u_dot_product_array.quad_sum[4][9]`` from ``u_query_register.active_half``).
-The top was -25.7 ps placed (``scan_out[4]`` and a combine adder), -97.6 ps
-after the clock tree (a ripple-carry sum in the quantizer) and +1.5 ps routed.
-Detailed routing ended with no violation at either level.
+Slack at SS and hold at FF through the stages (hold with ideal clocks before
+the clock tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+     - Overflow
+   * - attn_part
+     - placement
+     - +17.5
+     - 0
+     - -6.1
+     - 0
+   * - attn_part
+     - clock tree
+     - +11.4
+     - 0
+     - +5.9
+     - 0
+   * - attn_part
+     - detailed route, extracted
+     - -6.6
+     - -28.6
+     - +4.4
+     - 0
+   * - berwick_attn
+     - placement
+     - -25.7
+     - -214.3
+     - -1.2
+     - 0
+   * - berwick_attn
+     - clock tree
+     - -97.6
+     - -2,306.9
+     - +5.0
+     - 0
+   * - berwick_attn
+     - detailed route, extracted
+     - +1.5
+     - 0
+     - +5.4
+     - 0
+
+The partition's routed miss is on ``u_dot_product_array.quad_sum[4][9]`` from
+``u_query_register.active_half``. The top's placed misses are ``scan_out[4]``
+and a combine adder, and after the clock tree a ripple-carry sum in the
+quantizer. Detailed routing ended with no violation at either level.
 
 Faults met on the way, each fixed before this run:
 
