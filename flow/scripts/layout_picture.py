@@ -5,13 +5,13 @@ import pya
 
 # memory groups by instance name
 GROUPS = [
-    ("u_kv_", "KV codes", "KV", "#4477aa"),
-    ("u_outlier_", "outlier lists", "outlier", "#ee6677"),
-    ("u_scale_", "scales", "scale", "#228833"),
-    ("u_output_", "running outputs", "output", "#ccbb44"),
-    ("u_query_buffer", "query buffer", "query buffer", "#aa3377"),
+    ("u_kv_", "KV codes", "KV", "KV", "#4477aa"),
+    ("u_outlier_", "outlier lists", "outlier", "OL", "#ee6677"),
+    ("u_scale_", "scales", "scale", "SC", "#228833"),
+    ("u_output_", "running outputs", "output", "OUT", "#ccbb44"),
+    ("u_query_buffer", "query buffer", "query buffer", "QB", "#aa3377"),
 ]
-OTHER = ("", "other macro", "macro", "#999999")
+OTHER = ("", "other macro", "macro", "M", "#999999")
 
 # DEF orientations as KLayout transformations
 ORIENTATIONS = {
@@ -178,7 +178,7 @@ for name, box in macros:
         unknown.append(name)
     top.shapes(layer(group[1])).insert(box)
     suffix = re.match(r"[a-z0-9]*", name.rsplit(group[0], 1)[1]).group(0) if group[0] else ""
-    labels = ["%s %s" % (group[2], suffix), group[2]] if suffix else [group[2]]
+    labels = ["%s %s" % (group[2], suffix), group[2], group[3]] if suffix else [group[2], group[3]]
     label_in(box.enlarged(-round(2 * pixel)), labels, label_large, label_small)
 
 # partition names in the free band across the middle of each partition
@@ -193,9 +193,9 @@ for outline, title in titles:
 for name in unknown:
     print("no group for memory %s" % name)
 
-# standard cells as a density fill, fillers, decaps and taps left out
-# Gaps of under a pixel or two between cells are closed, or the fill breaks
-# up into noise at this scale.
+# standard cells without fillers, decaps and taps
+# Gaps of a pixel or two between cells are closed, or the fill breaks up into
+# noise at this scale.
 cells = pya.Region()
 for name, master, x, y, orientation in design["components"]:
     if classes.get(master) == "CORE" and not re.match(r"(FILLER|DECAP|TAPCELL)", master):
@@ -253,10 +253,11 @@ for edge, groups in edges.items():
 drawn = top.bbox()
 row_height = round(label_large * 1.6)
 legend = [group[1] for group in GROUPS + [OTHER] if group[1] in layers] + ["cells"]
+short = {group[1]: group[3] for group in GROUPS + [OTHER]}
 x = drawn.left
 y = drawn.bottom - row_height
 for name in legend:
-    title = "standard cells" if name == "cells" else name
+    title = "standard cells" if name == "cells" else "%s (%s)" % (name, short[name])
     swatch = pya.Box(x, y, x + row_height, y + round(row_height * 0.7))
     top.shapes(layer(name)).insert(swatch)
     region = text(title, label_large * 0.8)
@@ -285,10 +286,10 @@ styles = {
     "text": ("#000000", "#000000", 0, 0),
 }
 for group in GROUPS + [OTHER]:
-    color = int(group[3][1:], 16)
+    color = int(group[4][1:], 16)
     channels = [(color >> shift) & 255 for shift in (16, 8, 0)]
     tint = "#%02x%02x%02x" % tuple(round(255 - 0.45 * (255 - channel)) for channel in channels)
-    styles[group[1]] = (tint, group[3], 0, 2)
+    styles[group[1]] = (tint, group[4], 0, 2)
 order = ["die", "partition", "cells"] + [group[1] for group in GROUPS + [OTHER]] + ["pins", "text"]
 for name in order:
     if name not in layers:
