@@ -499,6 +499,102 @@ and at the top the fill, query, command and partial-result stations, the
 quantizer and the combine unit. Every gate takes ``scan_en`` as its test
 enable.
 
+Power grid
+----------
+
+Each partition draws 148.9 mW at 0.7 V over the sustained workload (the
+partition's own power run, memory estimates included), which is 212.7 mA on
+each rail. The top's own cells and the query buffer add about 12 mW, so the
+top's grid carries about 870 mA on each rail from the bumps down to the
+partitions' M6 supply pins. The static drop limit of 3% is shared out as 0.7%
+inside a partition and 2.3% (16.1 mV) at the top. The top's grid is sized for
+2.0% (14.0 mV), which leaves 0.3 points for the difference between this
+estimate and the sign-off analysis.
+
+The sizes below use the resistances that the sign-off analysis uses: the
+kit's extraction rules give 0.38 ohm a square on M6 and 0.40 on M7, the
+analysis takes M8 and M9 at 0.40, and a cut of V6 or V7 has 8.2 ohm and a cut
+of V8 6.3 ohm. The bumps are 16 um pads, each rail's 43.2 um apart both ways
+with the other rail's halfway between, and a pad feeds the M9 straps of its
+net under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Vias to the layer below
+   * - M9
+     - vertical
+     - 1.7
+     - 1.0
+     - 5.4
+     - V8, 15 by 15 cuts at 0.114 um
+   * - M8
+     - horizontal
+     - 1.7
+     - 1.0
+     - 5.4
+     - V7, 22 by 7 cuts at 0.078 um
+   * - M7
+     - vertical
+     - 0.544
+     - 0.072
+     - 10.794, and a second pair on each partition centre line
+     - V6, 4 by 7 cuts at 0.078 um on each partition pin
+
+The analysis treats a partition as a load on its supply pins and draws each
+pin's share at the pin's middle. A partition has 45 M6 pins of each rail, 5.4
+um apart and 0.288 um wide, so 4.73 mA leaves the top's grid at each pin's
+middle, all on the partition's vertical centre line. The path from a pad to
+that point sets the layers:
+
+- M6 pin. The pin has 1.32 ohm/um, which costs 6.2 mV for every micron
+  between the M7 strap and the pin's middle. The M7 pitch is therefore
+  10.794 um, 27 pitches between the west and east centre lines, so that a VSS
+  and a VDD strap stand astride both lines at 0.308 um, the least that the
+  0.544 um straps and their 0.072 um spacing allow. A second pair at 1.052 um
+  runs up each centre line and nowhere else.
+- V6. A strap's crossing with a pin has 28 cuts (0.29 ohm), the most that the
+  0.288 by 0.544 um overlap takes at the deck's cut pitch.
+- M7. A 0.544 um strap has 0.74 ohm/um. The M8 straps follow the pins' 5.4
+  um pitch and are offset so that no pin of either partition row lies more
+  than 1.69 um from an M8 strap of its net, which gives at most 0.85 ohm
+  between the M8 crossings and a pin.
+- Pin in all. The near pair's path (0.41, 0.29 and 0.85 ohm) and the far
+  pair's (1.39, 0.29 and 0.85 ohm) in parallel give 0.96 ohm, 4.5 mV at
+  4.73 mA.
+- M8 and M9. The straps carry power alone, so they are as wide as the deck
+  allows at the pitch that the pins set: long M8 and M9 edges keep 1 um
+  apart, and 1.7 um straps at 5.4 um give each rail 31.5% of both layers, or
+  1.27 ohm a square in each direction. A west partition's centre line lies
+  15 to 17 um from the straps under the nearest VDD pads, so half its
+  0.875 mA/um crosses up to about 16 um of this mesh on each side. Carried
+  the whole way by M8, that is at most 8.9 mV. A trial of the fourth layout
+  with 1.6 um straps every 5.4 um (1.35 ohm a square) read 16.8 mV at
+  ``u_part0``, of which about 10 mV lay between the M8 crossings and the
+  pins' middles, which leaves 6.8 mV in the mesh. Scaled to 1.27 ohm a
+  square, that is 6.4 mV.
+
+The V7 and V8 arrays (154 and 225 cuts, 0.05 and 0.03 ohm) add about 0.4 mV
+at the current of one pin. The sum is about 11 mV (1.6%) on VDD at the west
+partitions, and less on VSS, whose pads have straps within 4 um of both
+centre lines. Each
+partition pin crosses 22 M7 straps of its rail and their 28-cut arrays, so
+in the layout, where a partition's current is spread over its area, the M6 to
+M7 vias carry about 0.2 mA each.
+
+M7 is the top's own routing layer, and the long buses run up the spine on M5
+and M7 (Berwick-ATTN bus plan, Route and layers), while no top route crosses
+a partition. The pitch of 10.794 um keeps the spine's M7 as open as the 10.8
+um of the earlier grid, six straps of each rail across the spine. Halving the
+pitch to 5.397 um changed the drop by less than 0.1 point but took twice the
+spine's M7 tracks for straps, and the routed top's setup slack fell from
++21.2 ps to +8.0 ps (runs, Top grid from the current).
+
 Test
 ----
 

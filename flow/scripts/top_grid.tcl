@@ -12,10 +12,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-# straps this wide keep 1 um apart on M8 and M9
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# The drop analysis draws each partition supply pin's current at the pin's
+# middle, on the partition's centre line. A pitch of 10.794 um (27 pitches
+# between the west and east centre lines) puts a VSS and VDD pair astride
+# both lines, 0.308 um off them, and a second pair 1.052 um off them runs
+# up each line alone, so that the spine keeps its M7 tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 10.794 -offset 5.611 -starts_with GROUND
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.56 -pitch 291.438 -offset 112.807 -starts_with GROUND
+
+# M8 every 5.4 um like the partitions' M6 pins, offset so that no pin is more
+# than 1.7 um from an M8 strap of its net in either partition row. Straps
+# with edges over 1 um long keep 1 um apart on M8 and M9.
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 4.227 -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 4.0 -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
