@@ -582,7 +582,8 @@ that point sets the layers:
 The V7 and V8 arrays (154 and 225 cuts, 0.05 and 0.03 ohm) add about 0.4 mV
 at the current of one pin. The sum is about 11 mV (1.6%) on VDD at the west
 partitions, and less on VSS, whose pads have straps within 4 um of both
-centre lines. Each
+centre lines. The first layout with this grid reads 1.51% on VDD and 1.03% on
+VSS (runs, Top grid from the current). Each
 partition pin crosses 22 M7 straps of its rail and their 28-cut arrays, so
 in the layout, where a partition's current is spread over its area, the M6 to
 M7 vias carry about 0.2 mA each.

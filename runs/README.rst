@@ -262,3 +262,25 @@ the synthesis estimate. Cells exclude taps and fill.
      - 0
      - 55,925
      - Fourth layout and whole sign-off runs
+   * - Top grid, M7 pairs on the centre lines every 5.397 um
+     - 16135db, M7 pitch 5.397
+     - berwick_attn
+     - detailed route, extracted
+     - +8.04
+     - 0
+     - +7.56
+     - 113
+     - 0
+     - 56,030
+     - Top grid from the current
+   * - Top grid from the current
+     - 16135db
+     - berwick_attn
+     - detailed route, extracted
+     - +21.16
+     - 0
+     - +5.58
+     - 36
+     - 0
+     - 54,340
+     - Top grid from the current
