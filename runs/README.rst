@@ -488,3 +488,29 @@ Cells exclude taps and fill.
      -
      -
      - Hand-off views
+   * - Top grid, M7 pairs on the centre lines every 5.397 um
+     - 16135db
+     - berwick_attn
+     - detailed route, extracted
+     - +8.04
+     - 0
+     - +7.56
+     - 113
+     - 0
+     - 263,455
+     - 56,030
+     -
+     - Top grid from the current
+   * - Top grid from the current, M7 every 10.794 um
+     - 16135db
+     - berwick_attn
+     - detailed route, extracted
+     - +21.16
+     - 0
+     - +5.58
+     - 36
+     - 0
+     - 263,455
+     - 54,340
+     -
+     - Top grid from the current
