@@ -68,6 +68,7 @@
     "top": "berwick_attn_tb",
     "files": [
       "model/attn_model_pkg.sv",
+      "tb/sram_capture_check.sv",
       "tb/berwick_attn_tb.sv"
     ],
     "inc": [],
