@@ -113,9 +113,9 @@ clean:
 # signoff/pending fails the run.
 CI = build/ci
 
-.PHONY: ci ci-function ci-function-attn_part ci-function-berwick_attn ci-latency ci-layout ci-layout-serial
+.PHONY: ci ci-function ci-function-attn_part ci-function-berwick_attn ci-latency ci-probes ci-layout ci-layout-serial
 ci:
-	$(MAKE) -j3 ci-function ci-latency ci-layout-serial
+	$(MAKE) -j3 ci-function ci-latency ci-probes ci-layout-serial
 
 # one sign-off run at a time: two at once clash over their working files
 ci-function:
@@ -134,6 +134,10 @@ ci-function-berwick_attn:
 
 ci-latency:
 	tests/latency/run.sh
+
+# bench runs that read or set state inside the RTL, which sign-off's bench may not reach
+ci-probes:
+	tests/probes/run.sh
 
 ci-layout: gds abstract $(PART)/placed.def $(TOP)/placed.def
 	signoff run signoff/attn_part.toml --early $(PART)/placed.def -j 4 --out $(CI)/early_attn_part

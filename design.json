@@ -68,7 +68,6 @@
     "top": "berwick_attn_tb",
     "files": [
       "model/attn_model_pkg.sv",
-      "tb/sram_capture_check.sv",
       "tb/berwick_attn_tb.sv"
     ],
     "inc": [],
@@ -84,7 +83,9 @@
       "+test=stress +seed=7",
       "+test=mirror +seed=8",
       "+test=ranges +seed=9",
-      "+test=maxima +seed=10"
+      "+test=maxima +seed=10",
+      "+test=park_wake +seed=11",
+      "+test=park_reset +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

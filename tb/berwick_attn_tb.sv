@@ -352,9 +352,11 @@ module berwick_attn_tb;
       fail($sformatf("port live during core reset: credit %b ready %b valid %b", fill_credit, query_ready, result_valid));
 
   // a transfer in the cycle of assertion is void on both sides
-  task automatic core_reset_assert();
-    @(posedge core_clk);
-    #(core_period / 4.0);
+  task automatic core_reset_assert(bit at_once = 0);
+    if (!at_once) begin
+      @(posedge core_clk);
+      #(core_period / 4.0);
+    end
     core_rst_n = 1'b0;
     fill_valid = 1'b0;
     fill_last = 1'b0;
@@ -893,11 +895,14 @@ module berwick_attn_tb;
     result_steps.push_back(step);
   endtask
 
+  int last_length = 0;
+
   // the engine takes one length at a time
   task automatic write_length(attn_step step);
     wait_register(STATUS, LEN_PENDING | CORE_RESET, 32'd0, 20000, "STEP_LEN free");
     write_register(STEP_LEN, 32'(step.length), 0);
     beats_allowed += step.tile_count() * TILE_BEATS;
+    last_length = step.length;
   endtask
 
   task automatic wait_results();
@@ -910,9 +915,17 @@ module berwick_attn_tb;
       @(posedge core_clk);
   endtask
 
+  // a later test of the same run first clears the fabric with the core reset
   task automatic reset_all();
-    #0.1;
-    core_rst_n = 1'b0;
+    if (cycle > 0) begin
+      core_reset_assert();
+      result_block = 0;
+      fill_pause = 0;
+      query_pause = 0;
+    end else begin
+      #0.1;
+      core_rst_n = 1'b0;
+    end
     ahb_hresetn = 1'b0;
     wait_cycles(8);
     core_reset_release();
@@ -921,12 +934,16 @@ module berwick_attn_tb;
     expect_query_ready(32);
   endtask
 
-  task automatic finish_test();
+  task automatic end_of_test();
     check_counters("end of test");
     if (fill_tiles.size() > 0 || query_steps.size() > 0)
       fail("stimulus left unsent");
     if (credits != 0)
       fail($sformatf("fabric holds %0d credits after the last tile", credits));
+  endtask
+
+  task automatic finish_test();
+    end_of_test();
     finished = 1;
     $display("BENCH PASS");
     $finish;
@@ -1309,6 +1326,374 @@ module berwick_attn_tb;
     finish_test();
   endtask
 
+  // parking
+
+  // held outputs of a stopped clock; park_open is read only in RTL runs, where the bench may reach it
+  bit hold_check = 0;
+  logic ready_before;
+
+  always @(posedge core_clk) begin
+    if (hold_check) begin
+      if (fill_credit !== 1'b0 || result_valid !== 1'b0)
+        fail($sformatf("fill_credit %b or result_valid %b while parked", fill_credit, result_valid));
+      if (query_ready !== ready_before)
+        fail("query_ready changed while parked");
+`ifdef PARK_PROBES
+      if (dut.u_park_controller.park_open !== 1'b0)
+        fail("park gate open while parked");
+`endif
+    end
+    ready_before = query_ready;
+  end
+
+  task automatic wait_parked(string what);
+    wait_register(STATUS, PARKED | BUSY, PARKED, 200, what);
+`ifdef PARK_PROBES
+    for (int i = 0; i < 200 && dut.u_park_controller.park_open !== 1'b0; i++)
+      @(posedge core_clk);
+    if (dut.u_park_controller.park_open !== 1'b0)
+      fail({what, ": STATUS.PARKED reads 1 and the park gate stays open"});
+`endif
+  endtask
+
+  task automatic stay_parked(int count, string what);
+    wait_parked(what);
+    @(posedge core_clk);
+    hold_check = 1;
+    wait_cycles(count);
+    hold_check = 0;
+  endtask
+
+  // Returns just after park_open falls, so that a pin driven now is sampled on the first
+  // edge the gate holds back. Without the probe, the wait ends once STATUS.PARKED reads 1.
+  task automatic wait_gate_closing(string what);
+`ifdef PARK_PROBES
+    if (dut.u_park_controller.park_open !== 1'b1)
+      fail({what, ": park gate already closed"});
+    fork
+      begin
+        fork
+          @(negedge dut.u_park_controller.park_open);
+          wait_cycles(20000);
+        join_any
+        disable fork;
+      end
+    join
+    if (dut.u_park_controller.park_open !== 1'b0)
+      fail({what, ": park gate never closed"});
+    #0.01;
+`else
+    wait_parked(what);
+`endif
+  endtask
+
+  // the fabric's next beat, driven between edges
+  task automatic fill_beat_now();
+    if (credits == 0 || fill_tiles.size() == 0)
+      fail("no credit or no tile for the wake beat");
+    fill_valid = 1'b1;
+    fill_data = fill_tiles[0].beat(fill_beat);
+    fill_last = fill_beat == TILE_BEATS - 1;
+    credits--;
+    beats_sent++;
+    last_beat_cycle = cycle;
+    fill_beat++;
+    if (fill_beat == TILE_BEATS) begin
+      fill_beat = 0;
+      void'(fill_tiles.pop_front());
+    end
+  endtask
+
+  task automatic query_beat_now();
+    if (query_steps.size() == 0 || query_valid)
+      fail("no query beat to wake with");
+    query_valid = 1'b1;
+    query_data = query_steps[0].query[query_beat];
+    query_last = query_beat == QUERY_BEATS - 1;
+  endtask
+
+  task automatic first_step();
+    attn_step step;
+
+    step = make_step($urandom_range(200, 1), FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_results();
+    check_counters("first step");
+  endtask
+
+  // a query group and 16 credits, and no beat sent
+  task automatic hold_fill(attn_step step);
+    fill_pause = 1;
+    queue_step(step);
+    write_length(step);
+    for (int i = 0; i < 2000 && (query_steps.size() > 0 || credits < 16); i++)
+      @(posedge core_clk);
+    if (query_steps.size() > 0 || credits != 16)
+      fail($sformatf("fabric holds %0d credits and %0d query groups with its fill held back", credits, query_steps.size()));
+  endtask
+
+  // every tile of the first round sent, and no query beat
+  task automatic hold_query(attn_step step);
+    query_pause = 1;
+    queue_step(step);
+    write_length(step);
+    for (int i = 0; i < 4000 && fill_tiles.size() > 0; i++)
+      @(posedge core_clk);
+    if (fill_tiles.size() > 0)
+      fail("tiles left unsent with the query held back");
+  endtask
+
+  task automatic test_park_wake_fill();
+    reset_all();
+    first_step();
+
+    hold_fill(make_step($urandom_range(512, 300), FEW_OUTLIERS));
+    wait_gate_closing("fill wake as the gate closes");
+    fill_beat_now();
+    fill_pause = 0;
+    wait_results();
+    check_counters("after the fill wake as the gate closes");
+
+    hold_fill(make_step($urandom_range(512, 129), ALL_OUTLIERS));
+    stay_parked(300, "parked with a query group and no tile");
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    fill_beat_now();
+    fill_pause = 0;
+    wait_results();
+    end_of_test();
+  endtask
+
+  task automatic test_park_wake_query();
+    reset_all();
+
+    hold_query(make_step($urandom_range(512, 200), FEW_OUTLIERS));
+    wait_gate_closing("query wake as the gate closes");
+    query_beat_now();
+    query_pause = 0;
+    wait_results();
+    check_counters("after the query wake as the gate closes");
+
+    hold_query(make_step($urandom_range(512, 129), ALL_OUTLIERS));
+    stay_parked(300, "parked with tiles and no query group");
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    query_beat_now();
+    query_pause = 0;
+    wait_results();
+    end_of_test();
+  endtask
+
+  task automatic test_park_wake_length();
+    attn_step step;
+    longint written;
+
+    reset_all();
+
+    // only the length can wake the engine, and the credits show that it did
+    stay_parked(300, "parked after reset");
+    fill_pause = 1;
+    query_pause = 1;
+    step = make_step($urandom_range(512, 1), FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    written = cycle;
+    for (int i = 0; i < 200 && credits < 16; i++)
+      @(posedge core_clk);
+    if (credits != 16)
+      fail($sformatf("%0d credits in the %0d cycles after a STEP_LEN write to a parked engine", credits, cycle - written));
+    fill_pause = 0;
+    query_pause = 0;
+    wait_results();
+    check_counters("after the length wake");
+
+    wait_parked("parked after the second step");
+    step = make_step($urandom_range(300, 1), FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_results();
+    end_of_test();
+  endtask
+
+  task automatic test_park_core_reset();
+    attn_step step;
+
+    reset_all();
+    first_step();
+
+    // while parked
+    stay_parked(200, "parked before the core reset");
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    expect_query_ready(32);
+    wait_register(STATUS, CORE_RESET | LEN_PENDING, 32'd0, 20, "out of the core reset while parked");
+    check_counters("after the core reset while parked");
+    first_step();
+
+    // in the cycle the gate closes
+    wait_gate_closing("core reset as the gate closes");
+    core_reset_assert(1);
+    wait_cycles(10);
+    core_reset_release();
+    expect_query_ready(32);
+    wait_register(STATUS, CORE_RESET | LEN_PENDING, 32'd0, 20, "out of the core reset as the gate closed");
+    check_counters("after the core reset as the gate closed");
+
+    step = make_step($urandom_range(512, 129), FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_results();
+    end_of_test();
+  endtask
+
+  task automatic test_park_ahb_reset();
+    attn_step step;
+    logic [31:0] data;
+
+    reset_all();
+    first_step();
+    check_register(STEP_LEN, 32'(last_length), "STEP_LEN before the AHB reset");
+    stay_parked(200, "parked before the AHB reset");
+
+    // the register file takes its reset with the engine parked and HTRANS idle
+    ahb_edge();
+    ahb_hresetn = 1'b0;
+    repeat (4)
+      ahb_edge();
+    ahb_hresetn = 1'b1;
+    ahb_address(0, STEP_LEN, 3'd2);
+    ahb_edge();
+    ahb_address(0, STEPS, 3'd2);
+    ahb_expect_okay("STEP_LEN read in the first cycle after the AHB reset", '1, 32'd0);
+    ahb_edge();
+    ahb_idle();
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("STEPS read after the AHB reset: no OKAY");
+    if (ahb_hrdata !== 32'd0 && ahb_hrdata !== 32'(steps_done))
+      fail($sformatf("STEPS reads %h after the AHB reset, neither its reset value nor the count %0d", ahb_hrdata, steps_done));
+
+    // the fresh snapshot, then parked again
+    check_counters("fresh snapshot after the AHB reset");
+    wait_parked("parked again after the AHB reset");
+
+    step = make_step($urandom_range(700, 1), FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_results();
+    end_of_test();
+  endtask
+
+  task automatic test_park_credits();
+    attn_step step;
+    longint first_beat;
+
+    // after a core reset with no traffic: no credit before a length, then exactly 16
+    reset_all();
+    stay_parked(300, "parked with no length");
+    if (credits_returned != 0)
+      fail($sformatf("%0d credits with no length written", credits_returned));
+    step = make_step($urandom_range(512, 300), FEW_OUTLIERS);
+    fill_pause = 1;
+    query_pause = 1;
+    queue_step(step);
+    write_length(step);
+    for (int i = 0; i < 200 && credits < 16; i++)
+      @(posedge core_clk);
+    stay_parked(600, "parked with 16 credits at the fabric");
+    if (credits_returned != 16 || credits != 16)
+      fail($sformatf("%0d credits returned after the core reset, the fabric holds %0d, expected 16", credits_returned, credits));
+    query_pause = 0;
+    fill_pause = 0;
+    wait_results();
+    check_counters("after the first 16 credits");
+
+    // parked in mid-tile, with the fabric holding credits
+    step = make_step($urandom_range(512, 300), FEW_OUTLIERS);
+    query_pause = 1;
+    first_beat = beats_sent;
+    queue_step(step);
+    write_length(step);
+    while (beats_sent < first_beat + 100)
+      @(posedge core_clk);
+    fill_pause = 1;
+    stay_parked(400, "parked in mid-tile");
+    if (credits != 16)
+      fail($sformatf("fabric holds %0d credits while parked in mid-tile, expected 16", credits));
+    fill_pause = 0;
+    query_pause = 0;
+    wait_results();
+    end_of_test();
+  endtask
+
+  task automatic test_park_status();
+    attn_step step;
+    logic [31:0] data;
+    longint first_beat;
+
+    reset_all();
+    first_step();
+
+    // parked with no AHB traffic: the snapshot with PARKED set must still reach the register
+    step = make_step(700, FEW_OUTLIERS);
+    fill_pause = 1;
+    query_pause = 1;
+    queue_step(step);
+    write_length(step);
+    wait_register(STATUS, LEN_PENDING, 32'd0, 40, "length taken");
+    wait_cycles(2000);
+`ifdef PARK_PROBES
+    if (dut.u_park_controller.park_open !== 1'b0)
+      fail("park gate open 2,000 cycles after the last AHB access");
+`endif
+    hold_check = 1;
+    read_register(STATUS, data);
+    hold_check = 0;
+    if ((data & (PARKED | BUSY | LEN_PENDING | CORE_RESET)) !== PARKED)
+      fail($sformatf("first STATUS read after parking with no AHB traffic: %h", data));
+
+    // woken with no AHB traffic, the first read must not show the old snapshot
+    first_beat = beats_sent;
+    fill_pause = 0;
+    query_pause = 0;
+    while (beats_sent < first_beat + 5 * TILE_BEATS)
+      @(posedge core_clk);
+    read_register(STATUS, data);
+    if ((data & (PARKED | BUSY)) !== BUSY)
+      fail($sformatf("first STATUS read after the wake: %h, expected BUSY and not PARKED", data));
+    wait_results();
+    end_of_test();
+  endtask
+
+`ifdef PARK_PROBES
+  // STEPS across bit 19 and across the wrap, from a counter placed near each by a deposit
+  task automatic test_steps_wrap();
+    logic [31:0] starts [2] = '{32'h0007_FFFE, 32'hFFFF_FFFE};
+    logic [31:0] count;
+    attn_step step;
+
+    reset_all();
+    foreach (starts[i]) begin
+      wait_register(STATUS, PARKED | BUSY, PARKED, 200, "parked before the deposit");
+      dut.u_result_fifo.steps = starts[i];
+      count = starts[i];
+      wait_register(STEPS, '1, count, 20, "STEPS after the deposit");
+      for (int n = 0; n < 3; n++) begin
+        step = make_step($urandom_range(200, 1), FEW_OUTLIERS);
+        queue_step(step);
+        write_length(step);
+        wait_results();
+        count++;
+        wait_register(STEPS, '1, count, 20, $sformatf("STEPS after step %0d from %h", n, starts[i]));
+      end
+    end
+    steps_done = int'(count);
+    finish_test();
+  endtask
+`endif
+
   initial begin
     #0.05;
     case (test_name)
@@ -1322,6 +1707,29 @@ module berwick_attn_tb;
       "mirror": test_mirror();
       "ranges": test_ranges();
       "maxima": test_maxima();
+      "park_wake": begin
+        test_park_wake_fill();
+        test_park_wake_query();
+        test_park_wake_length();
+        finish_test();
+      end
+      "park_reset": begin
+        test_park_core_reset();
+        test_park_ahb_reset();
+        test_park_credits();
+        test_park_status();
+        finish_test();
+      end
+      "park_wake_fill": begin test_park_wake_fill(); finish_test(); end
+      "park_wake_query": begin test_park_wake_query(); finish_test(); end
+      "park_wake_length": begin test_park_wake_length(); finish_test(); end
+      "park_core_reset": begin test_park_core_reset(); finish_test(); end
+      "park_ahb_reset": begin test_park_ahb_reset(); finish_test(); end
+      "park_credits": begin test_park_credits(); finish_test(); end
+      "park_status": begin test_park_status(); finish_test(); end
+`ifdef RTL_PROBES
+      "steps_wrap": test_steps_wrap();
+`endif
       default: fail({"unknown test ", test_name});
     endcase
   end
