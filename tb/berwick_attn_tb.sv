@@ -1667,7 +1667,7 @@ module berwick_attn_tb;
     end_of_test();
   endtask
 
-`ifdef PARK_PROBES
+`ifdef RTL_PROBES
   // STEPS across bit 19 and across the wrap, from a counter placed near each by a deposit
   task automatic test_steps_wrap();
     logic [31:0] starts [2] = '{32'h0007_FFFE, 32'hFFFF_FFFE};
