@@ -1522,10 +1522,10 @@ module berwick_attn_tb;
     reset_all();
     first_step();
 
-    // while parked
+    // while parked, for the minimum width of just over 4 cycles
     stay_parked(200, "parked before the core reset");
     core_reset_assert();
-    wait_cycles(10);
+    wait_cycles(3);
     core_reset_release();
     expect_query_ready(32);
     wait_register(STATUS, CORE_RESET | LEN_PENDING, 32'd0, 20, "out of the core reset while parked");
@@ -1535,7 +1535,7 @@ module berwick_attn_tb;
     // in the cycle the gate closes
     wait_gate_closing("core reset as the gate closes");
     core_reset_assert(1);
-    wait_cycles(10);
+    wait_cycles(3);
     core_reset_release();
     expect_query_ready(32);
     wait_register(STATUS, CORE_RESET | LEN_PENDING, 32'd0, 20, "out of the core reset as the gate closed");
@@ -1550,40 +1550,58 @@ module berwick_attn_tb;
 
   task automatic test_park_ahb_reset();
     attn_step step;
-    logic [31:0] data;
 
     reset_all();
     first_step();
     check_register(STEP_LEN, 32'(last_length), "STEP_LEN before the AHB reset");
-    stay_parked(200, "parked before the AHB reset");
 
-    // the register file takes its reset with the engine parked and HTRANS idle
-    ahb_edge();
-    ahb_hresetn = 1'b0;
-    repeat (4)
-      ahb_edge();
-    ahb_hresetn = 1'b1;
+    // The register file takes its reset with the engine parked and HTRANS idle. A read whose
+    // address phase is in the first cycle after release sees the parked snapshot again.
+    stay_parked(200, "parked before the first AHB reset");
+    ahb_reset_parked();
     ahb_address(0, STEP_LEN, 3'd2);
     ahb_edge();
     ahb_address(0, STEPS, 3'd2);
     ahb_expect_okay("STEP_LEN read in the first cycle after the AHB reset", '1, 32'd0);
     ahb_edge();
     ahb_idle();
-    @(negedge hclk);
-    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
-      fail("STEPS read after the AHB reset: no OKAY");
-    if (ahb_hrdata !== 32'd0 && ahb_hrdata !== 32'(steps_done))
-      fail($sformatf("STEPS reads %h after the AHB reset, neither its reset value nor the count %0d", ahb_hrdata, steps_done));
+    ahb_expect_okay("STEPS read in the second cycle after the AHB reset", '1, 32'(steps_done));
+
+    wait_parked("parked after the first AHB reset");
+    ahb_reset_parked();
+    ahb_address(0, STATUS, 3'd2);
+    ahb_edge();
+    ahb_address(0, BEATS, 3'd2);
+    ahb_expect_okay("STATUS read in the first cycle after the AHB reset", '1, PARKED);
+    ahb_edge();
+    ahb_idle();
+    ahb_expect_okay("BEATS read in the second cycle after the AHB reset", '1, 32'(beats_sent));
+
+    wait_parked("parked after the second AHB reset");
+    ahb_reset_parked();
+    ahb_address(0, STEPS, 3'd2);
+    ahb_edge();
+    ahb_idle();
+    ahb_expect_okay("STEPS read in the first cycle after the AHB reset", '1, 32'(steps_done));
 
     // the fresh snapshot, then parked again
     check_counters("fresh snapshot after the AHB reset");
     wait_parked("parked again after the AHB reset");
 
-    step = make_step($urandom_range(700, 1), FEW_OUTLIERS);
+    step = make_step($urandom_range(512, 1), FEW_OUTLIERS);
     queue_step(step);
     write_length(step);
     wait_results();
     end_of_test();
+  endtask
+
+  // the address phase of the next transfer goes in the first cycle after release
+  task automatic ahb_reset_parked();
+    ahb_edge();
+    ahb_hresetn = 1'b0;
+    repeat (4)
+      ahb_edge();
+    ahb_hresetn = 1'b1;
   endtask
 
   task automatic test_park_credits();
