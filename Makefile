@@ -134,6 +134,7 @@ ci-function-berwick_attn:
 
 ci-latency:
 	tests/latency/run.sh
+	tests/latency/run.sh +parked
 
 # bench runs that read or set state inside the RTL, which sign-off's bench may not reach
 ci-probes:

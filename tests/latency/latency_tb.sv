@@ -322,12 +322,14 @@ module latency_tb;
   end
 
   // the engine answers a beat with a credit only while the fabric holds all 16
-  task automatic measure_credit();
+  task automatic measure_credit(bit parked);
     for (int n = 0; n < 8; n++) begin
       for (int i = 0; i < 200 && credits < 16; i++)
         @(posedge core_clk);
       if (credits < 16)
         fail("fabric never reached 16 credits");
+      if (parked)
+        wait_parked("before a single beat");
       single = 1;
       for (int i = 0; i < 40 && (single || single_pending); i++)
         @(posedge core_clk);
@@ -355,6 +357,45 @@ module latency_tb;
         fail("STEP_LEN write refused");
       @(posedge hclk);
     end while (!ahb_hreadyout);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    @(posedge hclk);
+    #0.2;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    @(posedge hclk);
+    #0.2;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    do begin
+      @(negedge hclk);
+      if (ahb_hresp)
+        fail("register read refused");
+      data = ahb_hrdata;
+      @(posedge hclk);
+    end while (!ahb_hreadyout);
+  endtask
+
+  // STATUS.PARKED with BUSY clear, read after the snapshot's lag of up to 12 hclk cycles
+  task automatic wait_parked(string what);
+    logic [31:0] status;
+
+    repeat (100)
+      @(posedge core_clk);
+    status = '0;
+    for (int i = 0; i < 400 && (status & 32'hC) != 32'h8; i++)
+      ahb_read(12'h008, status);
+    if ((status & 32'hC) != 32'h8)
+      fail({"engine never parked ", what});
+`ifndef NETLIST
+    for (int i = 0; i < 200 && dut.u_park_controller.park_open !== 1'b0; i++)
+      @(posedge core_clk);
+    if (dut.u_park_controller.park_open !== 1'b0)
+      fail({"park gate open with STATUS.PARKED set ", what});
+`endif
   endtask
 
   // query group
@@ -402,6 +443,7 @@ module latency_tb;
     int side_last;
     int partial_figure;
     bit failed;
+    bit parked;
 
     for (int b = 0; b < QUERY_BEATS; b++)
       for (int i = 0; i < 16; i++)
@@ -433,10 +475,21 @@ module latency_tb;
     repeat (20)
       @(posedge hclk);
 
+    // +parked: every single beat, the fill and the query group each start from a parked engine
+    parked = $test$plusargs("parked");
     ahb_write(12'h004, 32'(STEP_TOKENS));
-    query_beat = 0;
-    measure_credit();
+    if (!parked)
+      query_beat = 0;
+    measure_credit(parked);
+    if (parked)
+      wait_parked("before the fill");
     hold = 0;
+    if (parked) begin
+      for (int i = 0; i < 20000 && tile_number < 4; i++)
+        @(posedge core_clk);
+      wait_parked("before the query group");
+      query_beat = 0;
+    end
     for (int i = 0; i < 60000 && result_beats < QUERY_BEATS; i++)
       @(posedge core_clk);
     if (result_beats < QUERY_BEATS)
