@@ -1518,6 +1518,11 @@ module berwick_attn_tb;
 
   task automatic test_park_core_reset();
     attn_step step;
+    int width;
+
+    // edges after the one in which core_rst_n falls; 3 holds it just over the 4-cycle minimum
+    if (!$value$plusargs("park_reset_edges=%d", width))
+      width = 3;
 
     reset_all();
     first_step();
@@ -1525,17 +1530,20 @@ module berwick_attn_tb;
     // while parked, for the minimum width of just over 4 cycles
     stay_parked(200, "parked before the core reset");
     core_reset_assert();
-    wait_cycles(3);
+    wait_cycles(width);
     core_reset_release();
     expect_query_ready(32);
     wait_register(STATUS, CORE_RESET | LEN_PENDING, 32'd0, 20, "out of the core reset while parked");
     check_counters("after the core reset while parked");
-    first_step();
 
-    // in the cycle the gate closes
+    // in the cycle the gate closes, which follows the step's last result beat by a few cycles
+    step = make_step($urandom_range(200, 1), FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_results();
     wait_gate_closing("core reset as the gate closes");
     core_reset_assert(1);
-    wait_cycles(3);
+    wait_cycles(width);
     core_reset_release();
     expect_query_ready(32);
     wait_register(STATUS, CORE_RESET | LEN_PENDING, 32'd0, 20, "out of the core reset as the gate closed");
@@ -1695,9 +1703,9 @@ module berwick_attn_tb;
     reset_all();
     foreach (starts[i]) begin
       wait_register(STATUS, PARKED | BUSY, PARKED, 200, "parked before the deposit");
+      // the parked snapshot is not refreshed, so STEPS shows the deposit after the next step
       dut.u_result_fifo.steps = starts[i];
       count = starts[i];
-      wait_register(STEPS, '1, count, 20, "STEPS after the deposit");
       for (int n = 0; n < 3; n++) begin
         step = make_step($urandom_range(200, 1), FEW_OUTLIERS);
         queue_step(step);
