@@ -11,7 +11,7 @@ mkdir -p "$out"
 files=$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 files="$files tb/sram_capture_check.sv"
 defines=$(for name in ${PROBES:-RTL_PROBES PARK_PROBES}; do printf -- '-D%s ' "$name"; done)
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $defines \
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $defines \
   --x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module berwick_attn_tb -y tb/models $files \
   -Mdir "$out" > "$out.log" 2>&1 || { grep -E "%Error" "$out.log"; exit 1; }
