@@ -139,6 +139,10 @@ the four read-capture enables and bit 19 of ``STEPS``. The new sign-off runs
 kill none of them, and the two checks that do (the capture assertion and
 ``steps_wrap``) cannot run in mutation, as above.
 
+After the status sender change of commit d964aa9 (merged in 23a1d94),
+``park_reset`` fails at the same cycle, and ``park_wake``, ``park_reset`` with
+``+park_reset_edges=4``, ``steps_wrap`` and ``outliers`` pass.
+
 Not run: the sign-off bench check on the merged RTL with the final tests (its
 mutation runs without mutants stand in for it), gate-level simulation, and a
 hand-made mutant for each park probe.
