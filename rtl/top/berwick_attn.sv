@@ -320,7 +320,10 @@ module berwick_attn (
     .last_errors    (query_last_errors)
   );
 
-  assign query_ready = query_ready_register && !reset_synchronized;
+  // The query group state is always on but leaves reset with the gated
+  // pipeline. A reset that wakes a parked engine reaches that pipeline three
+  // edges late, so its copy holds the port low until the state is reset too.
+  assign query_ready = query_ready_register && !reset_synchronized && !reset_query;
 
   query_quantizer u_query_quantizer (
     .clk            (engine_clk),
