@@ -153,7 +153,7 @@ Bench runs are selected by the plusargs listed in design.json.
      - The ``hclk``-side synchronizers and the acknowledge that answers the
        core stay on the free ``hclk``. Only the transfer and snapshot
        registers are gated.
-     - ``+test=park_status``: parks with no AHB traffic, checks ``STATUS.PARKED``
+     - Bench run ``+test=park_reset`` (test ``park_status``): parks with no AHB traffic, checks ``STATUS.PARKED``
        and the stopped clock, then wakes and checks the first status read
    * - P2
      - ``ahb_hresetn`` is a synchronous reset. With the register file gated
@@ -162,7 +162,7 @@ Bench runs are selected by the plusargs listed in design.json.
      - serious
      - ``ahb_hresetn`` opens every ``hclk`` gate. It also clears the status
        acknowledge, which asks the parked core for its snapshot again.
-     - ``+test=park_ahb_reset``: AHB reset while parked, access in the first cycle
+     - Bench run ``+test=park_reset`` (test ``park_ahb_reset``): AHB reset while parked, access in the first cycle
        after release
    * - P3
      - The wake path from the pin registers to the root gate had no clock
@@ -184,7 +184,7 @@ Bench runs are selected by the plusargs listed in design.json.
      - minor
      - The idle condition includes no credit due and the credit register
        low.
-     - ``+test=park_credits``: exactly 16 credits after a core reset with no
+     - Bench run ``+test=park_reset`` (test ``park_credits``): exactly 16 credits after a core reset with no
        fill traffic (once a length is pending) and none while parked, and
        parking with credits held by the fabric
    * - P5
@@ -194,7 +194,7 @@ Bench runs are selected by the plusargs listed in design.json.
      - minor
      - The gate opens on a two-flop synchronized copy of the reset, and
        ``core_rst_n`` has a minimum width of 4 cycles.
-     - ``+test=park_core_reset``: core reset while parked and in the cycle the
+     - Bench run ``+test=park_reset`` (test ``park_core_reset``): core reset while parked and in the cycle the
        gate closes; crossing check at sign-off
    * - P6
      - "First station" could be read as the first spine station, leaving the
@@ -203,6 +203,6 @@ Bench runs are selected by the plusargs listed in design.json.
      - minor
      - The fill and query pin registers, and the query group state, are in
        the always-on group.
-     - ``+test=park_wake_fill`` and ``+test=park_wake_query``: a beat in the first cycle
-       after the gate closes. ``+test=park_wake_length``: a ``STEP_LEN`` write wakes
+     - Bench run ``+test=park_wake`` (tests ``park_wake_fill`` and ``park_wake_query``): a beat in the first cycle
+       after the gate closes. Test ``park_wake_length`` of the same run: a ``STEP_LEN`` write wakes
        the engine

@@ -143,6 +143,15 @@ After the status sender change of commit d964aa9 (merged in 23a1d94),
 ``park_reset`` fails at the same cycle, and ``park_wake``, ``park_reset`` with
 ``+park_reset_edges=4``, ``steps_wrap`` and ``outliers`` pass.
 
+The cause is the query group state, which is always on but is reset by the
+gated pipeline's copy of the core reset. A reset that wakes a parked engine
+reaches that pipeline three edges late (two in the reset's synchronized copy,
+one in the park controller's register), so the synchronizer released
+``query_ready`` while the group state still held its ready bit from before the
+reset. ``query_ready`` is now also held low while that copy is high (commit
+8a72165). ``tests/probes/run.sh`` then passes ``+test=park_reset +seed=12`` at
+the stated minimum, ``+test=park_wake +seed=11`` and ``+test=workload +seed=1``.
+
 Not run: the sign-off bench check on the merged RTL with the final tests (its
 mutation runs without mutants stand in for it), gate-level simulation, and a
 hand-made mutant for each park probe.
