@@ -6,6 +6,11 @@
 set block [ord::get_db_block]
 
 proc scan_next {net} {
+    foreach port [$net getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+            return [list port $port]
+        }
+    }
     foreach sink [$net getITerms] {
         if {[$sink isOutputSignal]} continue
         set inst [$sink getInst]
@@ -31,26 +36,34 @@ proc scan_next {net} {
 
 set links 0
 set leaf_links 0
-foreach input [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$input getName] -> chain]} continue
-    set buffer [$block findInst "scan_in_${chain}_buffer"]
-    if {$buffer eq "NULL"} continue
-    set start [[$buffer findITerm Y] getNet]
+# Chains are found from their ports, since repair may have taken out a port
+# buffer. Each link keeps the net that fed it, so the port buffers stay.
+set chains {}
+foreach {clock numbers} $::env(SCAN_CHAINS) {
+    lappend chains {*}$numbers
+}
+foreach chain $chains {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL"} {
+        error "no port scan_in\[$chain\]"
+    }
 
     # the chain as stitched
     set flops {}
-    set net $start
+    set net [$input getNet]
     while 1 {
         set found [scan_next $net]
         if {$found eq ""} {
             error "scan chain $chain breaks after [llength $flops] flops"
         }
-        lassign $found kind inst
-        if {$kind eq "end"} break
-        lappend flops $inst
-        set net [[$inst findITerm QN] getNet]
+        lassign $found kind end
+        if {$kind ne "flop"} break
+        if {![llength $flops]} {
+            set start [[$end findITerm SI] getNet]
+        }
+        lappend flops $end
+        set net [[$end findITerm QN] getNet]
     }
-    set output [$inst findITerm A]
 
     # leaves in the order the old chain reached them
     set leaves [dict create]
@@ -69,7 +82,7 @@ foreach input [$block getBTerms] {
 
     # walk each leaf from the flop nearest the last one placed
     set walk {}
-    lassign [[$block findInst "scan_in_${chain}_buffer"] getLocation] last_x last_y
+    lassign [[lindex $flops 0] getLocation] last_x last_y
     foreach entry $order {
         set left {}
         foreach member [dict get $leaves [lindex $entry 0]] {
@@ -94,10 +107,15 @@ foreach input [$block getBTerms] {
     }
 
     # stitch again
+    if {$kind eq "end"} {
+        set output [$end findITerm A]
+        $output disconnect
+    } else {
+        $end disconnect
+    }
     foreach flop $walk {
         [$flop findITerm SI] disconnect
     }
-    $output disconnect
     set link $start
     set previous ""
     foreach flop $walk {
@@ -109,7 +127,11 @@ foreach input [$block getBTerms] {
         set previous $flop
         set link [[$flop findITerm QN] getNet]
     }
-    $output connect $link
+    if {$kind eq "end"} {
+        $output connect $link
+    } else {
+        $end connect $link
+    }
     puts "scan: chain $chain stitched again over [llength $order] leaves, [llength $walk] flops"
 }
 puts "scan: $leaf_links of $links links now join flops on one leaf"
