@@ -80,9 +80,16 @@ foreach chain $chains {
     }
     set order [lsort -real -index 1 $order]
 
-    # walk each leaf from the flop nearest the last one placed
+    # walk each leaf from the flop nearest the last one placed, from the port
+    # buffer where repair kept it
     set walk {}
-    lassign [[lindex $flops 0] getLocation] last_x last_y
+    set buffer [$block findInst "scan_in_${chain}_buffer"]
+    if {$buffer ne "NULL"} {
+        set start [[$buffer findITerm Y] getNet]
+        lassign [$buffer getLocation] last_x last_y
+    } else {
+        lassign [[lindex $flops 0] getLocation] last_x last_y
+    }
     foreach entry $order {
         set left {}
         foreach member [dict get $leaves [lindex $entry 0]] {
