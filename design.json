@@ -84,7 +84,9 @@
       "+test=stress +seed=7",
       "+test=mirror +seed=8",
       "+test=ranges +seed=9",
-      "+test=maxima +seed=10"
+      "+test=maxima +seed=10",
+      "+test=park_wake +seed=11",
+      "+test=park_reset +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
