@@ -92,13 +92,13 @@ if {$level eq "berwick_attn"} {
     if {[get_cells -quiet u_park_gate.u_icg] eq ""} {
         fail "no park gate u_park_gate.u_icg"
     }
-    foreach name [registers_below [get_nets -of_objects [get_ports core_clk]] u_park_gate.u_icg] {
+    foreach name [registers_below [get_nets core_clk] u_park_gate.u_icg] {
         lappend always_on [get_cells $name]
     }
 }
 set hclk_registers {}
 if {[get_ports -quiet hclk] ne ""} {
-    foreach name [registers_below [get_nets -of_objects [get_ports hclk]] ""] {
+    foreach name [registers_below [get_nets hclk] ""] {
         lappend hclk_registers [get_cells $name]
     }
 }
