@@ -65,9 +65,9 @@ proc registers_below {net stop} {
         if {[dict exists $seen [get_full_name $net]]} continue
         dict set seen [get_full_name $net] 1
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set inst [get_property $pin instance]
+            set inst [get_cells -of_objects $pin]
             if {[get_full_name $inst] eq $stop} continue
-            if {[get_property $inst is_sequential] && ![get_property $inst is_clock_gate]} {
+            if {[regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
                 dict set found [get_full_name $inst] 1
             } elseif {[string match *_ASAP7_75t_* [get_property $inst ref_name]]} {
                 foreach output [get_pins -of_objects $inst -filter "direction == output"] {
