@@ -71,14 +71,20 @@ registers are named inside ``attn_part`` and exist in all four copies.
      - 3 from the synchronizer's output, from the RTL
      -
 
-The fill, credit, query and partial-result latencies are those measured by
-the latency bench (``tests/latency/run.sh`` at commit 6b7c834, BENCH PASS). It
-counts every key, value, outlier and scale beat to its first word in each of
-the four partitions, all at 5 cycles; the last word of a side beat is written
-at 12. All four query registers load each word on the same edge, and every
-partition's partial beats reach the combine input in 2 cycles. The command
-and reset latencies are counted from the RTL and are not measured by the
-bench. The top's own groups leave reset from ``reset_fill``,
+The fill, credit, query and partial-result latencies are those simulated by
+the latency bench on the final netlists of the layout "Fifth layout"
+(``make check-latency-final``, BENCH PASS). The fill bound counts to the
+first word that a beat writes, which for an outlier or scale beat is the
+first of its eight 64-bit words. The bench counts every key, value, outlier
+and scale beat to its first word in each of the four partitions, all at
+5 cycles, and the last word of a side beat is written at 12. All four query
+registers load each word on the same edge, and every partition's partial
+beats reach the combine input in 2 cycles. The same bench on the RTL,
+started from a parked engine with the park gate closed
+(``tests/latency/run.sh +parked``, run record "Parking bench and the top's
+survivors"), gives fill 5, credit 1, query 3 and partial 2, so waking adds no
+cycle. The command and reset latencies are counted from the RTL and are not
+measured by the bench. The top's own groups leave reset from ``reset_fill``,
 ``reset_query``, ``reset_sequence`` and ``reset_combine``, two registers after
 ``reset_source`` and on the same edge as the partitions' ``rst``.
 
@@ -99,14 +105,46 @@ leaves the top about 125 ps of margin. The partition's share covers its input
 buffer, the hold buffers that the fast corner needs and the setup time of a
 port register that stands at the spine edge. One budget set holds in all four
 placements because the partition's tree is the same in each and the top
-balances its trunk to the four clock pins.
+balances its trunk to the four clock pins. ``fill_valid`` and ``cmd_valid``
+also enable the clock gates of the partition's fill and command input
+registers, so some command paths end at a gate's enable rather than at a
+register.
 
-As built, the top spends more than its share on the fill and query buses.
-The table gives, for the worst setup path of each input leg in the flat run
-at SS (see "Slack"), the station's clock arrival and the time at the output of
-the last top cell before the partition's pin, both on the late path, and the
-top's share measured from 587.8 ps, the clock arrival at the register nearest
-the die's mean at SS.
+Every station, the credit register and the combine input are clocked below
+the park gate at the root of ``core_clk`` (Berwick-ATTN specification,
+"Clocks and resets"). The fill and query pin registers are ahead of it and
+are balanced to the same latency. ``make check-clocks`` on the layout "Fifth
+layout" gives these arrivals at the top's registers, each the midpoint of
+the early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Registers
+     - SS (ps)
+     - FF (ps)
+   * - Every top register on ``core_clk``, earliest to latest
+     - 503.8 to 518.2
+     - 342.5 to 357.5
+   * - Fill and query pin registers
+     - 511.7 to 518.2
+     - 343.7 to 351.8
+   * - Register facing a partition, farthest from that partition's port
+       registers
+     - 14.4
+     - 11.2
+
+The latest register stays below the 550 ps that the park gate's wake path
+allows, and the skew at every boundary stays within the 30 ps of the budget.
+
+As built, the top spends more than its share on every input leg but the
+south command and reset legs. The table gives, for the worst setup path of
+each input leg in the flat run at SS (see "Slack"), the station's clock
+arrival and the time at the output of the last top cell before the
+partition's pin, both on the late path, and the top's share measured from
+500.3 ps, the clock arrival at the register nearest the die's mean at SS.
+Each row names the partition of its row with the least setup slack.
 
 .. list-table::
    :header-rows: 1
@@ -116,52 +154,58 @@ the die's mean at SS.
      - Station clock (ps)
      - At the pin (ps)
      - Top's share (ps)
-   * - South fill to ``u_part0``
-     - 650.5
-     - 905.2
-     - 317
-   * - North fill to ``u_part1``
-     - 649.9
-     - 954.5
-     - 367
+   * - South fill to ``u_part2``
+     - 545.5
+     - 864.5
+     - 364
+   * - North fill to ``u_part3``
+     - 551.0
+     - 937.8
+     - 438
    * - South query to ``u_part0``
-     - 648.4
-     - 933.6
-     - 346
+     - 550.4
+     - 902.7
+     - 402
    * - North query to ``u_part1``
-     - 641.3
-     - 901.3
-     - 314
-   * - South command to ``u_part0``
-     - 651.4
-     - 784.8
-     - 197
+     - 545.3
+     - 928.2
+     - 428
+   * - South command to ``u_part2``
+     - 543.6
+     - 753.7
+     - 253
    * - North command to ``u_part3``
-     - 637.3
-     - 882.7
-     - 295
+     - 549.2
+     - 851.7
+     - 351
+   * - South reset to ``u_part0``
+     - 548.3
+     - 712.0
+     - 212
    * - North reset to ``u_part1``
-     - 641.6
-     - 850.7
-     - 263
+     - 549.3
+     - 800.9
+     - 301
 
-The stations are clocked 50 to 67 ps after the mean, which is most of the
-overrun in the south row, and the north fill and query stations stand far
-from their pins (see "Route and layers"). These legs still close flat with 101 ps or more, because
-each partition input register stands at its pin and uses far less than its
-422.7 ps. The partition's own sign-off, which assumes the 296 ps, does not see
-the overrun, and only the flat run does. The output leg keeps to its budget:
-the worst partial-result path leaves ``u_part1``'s pin at 915.2 ps, 117 ps
-before the 1,032.5 ps that the output delay allows.
+On the late path the stations are clocked 43 to 51 ps after the reference,
+which is about half of the overrun in the south row. On the north fill and
+query legs most of it is wire, because those stations stand far from their
+pins (see "Route and layers"). These legs still close flat with
+66.3 ps or more, because each partition input register stands at its pin and
+uses far less than its 422.7 ps. The partition's own sign-off, which assumes
+the 296 ps, does not see the overrun, and only the flat run does. The output
+leg keeps to its budget. The latest partial-result path leaves ``u_part2``'s
+pin at 798.1 ps, 147 ps before the 945.0 ps that the output delay allows.
 
 Route and layers
 ----------------
 
-The figures below come from ``make bus-routes`` at commit 72bf4c7, which reads
-the routed top's DEF of the layout of commit f3d003e. A leg is every net from its
-registers through repeaters to the next register or partition pin. No leg
-crosses a partition: the only wire inside a partition's outline is the M4
-stub at each pin, 47 um in all on the fill bus and less on the others.
+The figures below come from ``make bus-routes`` on the routed top's DEF of
+the layout "Fifth layout" (partition of commit 213bd74, top of commit
+df1a95e). A leg is every net from its registers through repeaters to the next
+register or partition pin. No leg crosses a partition. The only wire inside a
+partition's outline is the M4 stub at each pin, 47.1 um in all on the fill
+bus, 25.5 um on the query bus and less on the others.
 
 .. list-table::
    :header-rows: 1
@@ -172,64 +216,70 @@ stub at each pin, 47 um in all on the fill bus and less on the others.
      - Length (um)
      - Share of length by layer
    * - Fill, pins to pin registers
-     - 2,350
-     - 58,508
-     - M5 45%, M7 40%, M3 11%, M6 2%, M2 1%, M4 1%
+     - 2,460
+     - 59,576
+     - M5 45%, M7 38%, M3 14%, M6 2%, M2 1%, M4 1%
    * - Fill, pin registers to stations
-     - 1,676
-     - 49,206
-     - M5 43%, M3 31%, M7 23%, M2 1%, M4 1%
+     - 2,140
+     - 34,782
+     - M5 42%, M3 37%, M7 15%, M2 3%, M4 3%, M6 1%
    * - Fill, stations to partitions
-     - 4,448
-     - 166,287
-     - M5 23%, M4 22%, M6 20%, M7 16%, M3 15%, M2 4%
+     - 3,906
+     - 184,479
+     - M5 24%, M4 19%, M6 19%, M3 17%, M7 17%, M2 3%
    * - Credit, register to pin
      - 2
-     - 23
-     - M7 50%, M5 29%, M4 11%, M3 5%, M2 4%
+     - 50
+     - M5 71%, M6 26%, M2 2%
    * - Query, buffer register to stations
-     - 1,124
-     - 47,010
-     - M5 41%, M7 29%, M3 27%, M2 1%, M4 1%
+     - 900
+     - 44,119
+     - M5 38%, M3 30%, M7 28%, M2 2%, M4 2%, M6 1%
    * - Query, stations to partitions
-     - 2,507
-     - 81,064
-     - M4 24%, M5 21%, M6 21%, M3 15%, M7 14%, M2 5%
+     - 2,163
+     - 86,561
+     - M4 23%, M5 22%, M6 21%, M3 15%, M7 15%, M2 4%
    * - Command, sequencer to stations
-     - 592
-     - 10,475
-     - M4 28%, M5 21%, M3 20%, M7 12%, M2 9%, M6 9%
+     - 508
+     - 12,193
+     - M3 25%, M4 24%, M5 22%, M7 14%, M2 8%, M6 6%
    * - Command, stations to partitions
-     - 658
-     - 4,805
-     - M4 42%, M2 26%, M3 22%, M5 7%, M6 2%, M7 2%
+     - 565
+     - 6,531
+     - M4 31%, M3 24%, M2 23%, M5 13%, M7 6%, M6 3%
    * - Partial, partitions to stations
-     - 2,002
-     - 43,704
-     - M5 40%, M3 28%, M7 20%, M4 7%, M6 3%, M2 2%
+     - 1,260
+     - 41,507
+     - M5 35%, M3 30%, M7 23%, M4 8%, M6 2%, M2 1%
    * - Partial, stations to combine
-     - 1,738
-     - 14,602
-     - M3 34%, M5 30%, M4 17%, M2 12%, M7 4%, M6 3%
+     - 1,145
+     - 18,225
+     - M5 34%, M3 29%, M4 16%, M2 9%, M7 7%, M6 4%
+   * - Reset, pin to synchronizer
+     - 2
+     - 23
+     - M5 64%, M4 20%, M3 14%, M2 1%
    * - Reset, pipeline to stations
-     - 45
-     - 1,667
-     - M5 35%, M3 26%, M7 17%, M4 13%, M2 6%, M6 3%
+     - 35
+     - 1,901
+     - M5 37%, M7 25%, M3 21%, M4 10%, M2 5%, M6 3%
    * - Reset, stations to partitions
-     - 11
-     - 351
-     - M5 39%, M6 39%, M7 11%, M3 8%, M4 2%, M2 1%
+     - 7
+     - 332
+     - M6 40%, M3 33%, M5 10%, M4 9%, M7 8%
 
 The long runs along the spine are vertical and take M5 and M7, as planned,
 and also M3, which the plan did not name. Runs into the pins are horizontal
 and take M4 and M6.
 
-The fill pins lie on the south edge at x = 242 to 274 um. The pin registers
-are placed 81 to 151 um above them, and the query buffer's output register
-68 to 91 um up the spine. The partitions' spine edges are at x = 226.6 um
-(west) and 296.8 um (east). The pin groups of the south row span y = 79 to
-248 um and those of the north row y = 328 to 497 um, the fill pins 89 to
-159 um and 338 to 408 um.
+The fill pins lie on the south edge at x = 242 to 274 um. The fill pin
+registers are placed 21 to 147 um above them (centre 111 um), and the query
+buffer's output register 63 to 91 um up the spine. The combine input
+registers span y = 117 to 269 um and the core reset synchronizer stands at
+y = 18 um. The partitions' spine edges are at x = 226.6 um (west) and
+296.8 um (east). In the partition's abstract of this layout the pins of the
+south row span y = 78 to 213 um and those of the north row y = 328 to 463 um,
+the fill pins 88 to 158 um and 337 to 407 um.
 
 .. list-table::
    :header-rows: 1
@@ -240,46 +290,47 @@ are placed 81 to 151 um above them, and the query buffer's output register
      - Register to pin, west (um)
      - Register to pin, east (um)
    * - South fill
-     - 261.3, 121.5
-     - 35.4 mean, 66.6 most
-     - 36.4 mean, 53.0 most
+     - 261.8, 121.6
+     - 36.2 mean, 54.5 most
+     - 36.2 mean, 60.7 most
    * - South query
-     - 282.8, 139.6
-     - 56.9 mean, 69.2 most
-     - 14.8 mean, 31.7 most
+     - 281.7, 139.8
+     - 56.1 mean, 67.9 most
+     - 16.2 mean, 35.8 most
    * - South command
-     - 262.2, 127.5
-     - 8.8 mean, 49.5 most
-     - 8.0 mean, 24.8 most
+     - 261.8, 129.2
+     - 10.8 mean, 45.0 most
+     - 13.3 mean, 29.7 most
    * - South partial result
-     - 262.3, 145.9
-     - 16.8 mean, 34.6 most
-     - 35.4 mean, 69.6 most
+     - 260.7, 145.2
+     - 14.9 mean, 27.3 most
+     - 35.8 mean, 73.4 most
    * - North fill
-     - 261.4, 201.8
-     - 203.4 mean, 295.4 most
-     - 204.3 mean, 273.0 most
+     - 261.8, 171.7
+     - 234.0 mean, 287.5 most
+     - 233.8 mean, 285.2 most
    * - North query
-     - 283.2, 250.4
-     - 195.0 mean, 314.8 most
-     - 152.0 mean, 260.0 most
+     - 282.2, 236.5
+     - 207.7 mean, 312.1 most
+     - 166.9 mean, 285.8 most
    * - North command
-     - 268.3, 367.0
-     - 31.3 mean, 246.6 most
-     - 21.0 mean, 222.4 most
+     - 265.6, 362.1
+     - 31.5 mean, 262.7 most
+     - 26.4 mean, 246.6 most
    * - North partial result
-     - 263.0, 247.3
-     - 153.7 mean, 200.4 most
-     - 122.5 mean, 145.1 most
+     - 262.4, 253.5
+     - 146.7 mean, 195.5 most
+     - 117.3 mean, 147.4 most
 
 The south stations and the north command station sit level with their
-row's pins. The north fill, query and partial-result stations do not: the
+row's pins. The north fill, query and partial-result stations do not. The
 placer left them down the spine, nearer their sources, so that their
-registers stand 122 to 204 um from the north pins on average. The latency is
-the same either way, and these legs close with the slack given in "Slack",
-but the fill and query legs spend more than the top's 296 ps (see "Port
-budget"). Placing the north stations level with the north pins, as planned,
-is the fix.
+registers stand 117 to 234 um from the north pins on average. The latency
+is the same either way, and these legs close with the slack given in "Slack",
+but the north fill and query legs spend about 430 ps against the top's 296 ps
+(see "Port budget").
+Placing the north stations level with the north pins, as planned, is the
+fix.
 
 Slack
 -----
