@@ -105,10 +105,9 @@ leaves the top about 125 ps of margin. The partition's share covers its input
 buffer, the hold buffers that the fast corner needs and the setup time of a
 port register that stands at the spine edge. One budget set holds in all four
 placements because the partition's tree is the same in each and the top
-balances its trunk to the four clock pins. ``fill_valid`` and ``cmd_valid``
-also enable the clock gates of the partition's fill and command input
-registers, so some command paths end at a gate's enable rather than at a
-register.
+balances its trunk to the four clock pins. ``fill_valid``, ``qry_valid`` and
+``cmd_valid`` also enable the clock gates of the partition's input
+registers, so some paths end at a gate's enable rather than at a register.
 
 Every station, the credit register and the combine input are clocked below
 the park gate at the root of ``core_clk`` (Berwick-ATTN specification,
@@ -144,7 +143,8 @@ each input leg in the flat run at SS (see "Slack"), the station's clock
 arrival and the time at the output of the last top cell before the
 partition's pin, both on the late path, and the top's share measured from
 500.3 ps, the clock arrival at the register nearest the die's mean at SS.
-Each row names the partition of its row with the least setup slack.
+Of the two partitions in a row, each line names the one with the least setup
+slack.
 
 .. list-table::
    :header-rows: 1
@@ -335,14 +335,14 @@ fix.
 Slack
 -----
 
-Both levels were timed flat by ``make check-flat-timing`` at commit 72bf4c7,
-on the routed netlists and the router's parasitics of the layout of commit
-f3d003e. The partition's netlist is linked four times into the top's, the
-top's SPEF is read with the partition's SPEF once for each instance, and the
-top's constraints apply, one mode and corner per session. The partitions'
-memories keep the 10% derate of the partition's constraints. The table gives
-each leg's worst setup slack at SS and worst hold slack at FF in mode func,
-over all four partitions.
+Both levels were timed flat by ``make check-flat-timing`` on the routed
+netlists and the router's parasitics of the layout "Fifth layout" (partition
+of commit 213bd74, top of commit df1a95e). The partition's netlist is linked
+four times into the top's, the top's SPEF is read with the partition's SPEF
+once for each instance, and the top's constraints apply, one mode and corner
+per session. The partitions' memories keep the 10% derate of the partition's
+constraints. The table gives each leg's worst setup slack at SS and worst
+hold slack at FF in mode func, over all four partitions.
 
 .. list-table::
    :header-rows: 1
@@ -353,67 +353,72 @@ over all four partitions.
      - Hold at FF (ps)
      - Worst setup endpoint
    * - Fill, pins to pin registers
-     - 32.5
-     - 4.8
+     - 31.4
+     - 14.4
      - ``u_fill_tracker``
    * - Fill, pin registers to stations
-     - 67.1
-     - 7.7
-     - ``u_north_fill``
+     - 81.2
+     - 8.2
+     - ``u_south_fill``
    * - Fill, stations to partitions
-     - 94.5
-     - 85.3
-     - ``u_part1``
+     - 66.3
+     - 89.1
+     - ``u_part3``
    * - Credit, ``fill_valid`` to the tracker
-     - 88.3
-     - 33.6
+     - 85.3
+     - 47.9
      - ``u_fill_tracker``
    * - Credit, register to ``fill_credit``
-     - 98.6
-     - 97.4
+     - 103.3
+     - 91.2
      - ``fill_credit``
    * - Query, buffer register to stations
-     - 109.1
-     - 26.8
+     - 99.1
+     - 29.2
      - ``u_north_query``
    * - Query, stations to partitions
-     - 101.4
-     - 75.4
+     - 84.1
+     - 83.6
      - ``u_part1``
    * - Command, sequencer to stations
-     - 185.9
-     - 15.0
+     - 140.5
+     - 17.6
      - ``u_north_command``
    * - Command, stations to partitions
-     - 167.7
-     - 81.2
+     - 118.9
+     - 77.8
      - ``u_part3``
    * - Partial result, partitions to stations
-     - 41.7
-     - 46.7
-     - ``u_south_result``
+     - 118.1
+     - 34.9
+     - ``u_north_result``
    * - Partial result, stations to combine
-     - 136.9
-     - 17.8
-     - ``u_step_sequencer``
+     - 155.9
+     - 16.2
+     - ``u_park_controller``
    * - Reset, ``core_rst_n`` to the synchronizers
-     - 650.0
+     - 683.7
      - not timed
-     - ``u_core_reset_hclk``
+     - ``u_core_reset_sync``
    * - Reset, pipeline to stations
-     - 369.2
-     - 22.8
-     - ``reset_source``
+     - 308.2
+     - 22.6
+     - ``u_north_command``
    * - Reset, stations to partitions
-     - 121.7
-     - 102.4
+     - 159.4
+     - 98.5
      - ``u_part1``
 
-Every leg meets setup at SS with 32.5 ps or more and hold at FF with 4.8 ps
-or more. The least of both is on the fill pins, whose budgets count from the
-mean clock arrival of every register on the die. The hold of the core
-reset's pin is cut by the constraints, since the reset asserts
-asynchronously.
+Every leg meets setup at SS with 31.4 ps or more and hold at FF with 8.2 ps
+or more. The least setup is on the fill pins, whose budgets count from the
+mean clock arrival of every register on the die. The least hold on four legs
+(8.2, 17.6, 16.2 and 22.6 ps) is a scan link from a neighbouring flop on the
+same chain into a station or reset register, not a bus path. The worst
+partial-result path into the combine side ends at the park controller, which
+counts the stations' valids as part of its idle condition. The hold of the
+core reset's pin is cut by the constraints, since the reset asserts
+asynchronously. Over the whole design, mode func has 18.1 ps of setup slack
+at SS (inside ``u_part1``'s online softmax) and 8.2 ps of hold slack at FF.
 
 Each partition is covered in its own placement. The table gives the worst
 slack of the data ports (``fill_*``, ``qry_*``, ``cmd_*`` and ``core_rst``
@@ -429,28 +434,28 @@ in, ``prt_*`` out), setup at SS and hold at FF.
      - Out, setup
      - Out, hold
    * - ``u_part0`` (R0, south)
-     - 150.8
-     - 81.2
-     - 41.7
-     - 58.6
+     - 109.7
+     - 78.3
+     - 276.6
+     - 34.9
    * - ``u_part1`` (R0, north)
-     - 94.5
-     - 83.6
-     - 158.7
-     - 51.7
+     - 69.4
+     - 85.0
+     - 135.0
+     - 61.9
    * - ``u_part2`` (MY, south)
-     - 164.8
-     - 75.4
-     - 59.3
-     - 56.2
+     - 126.2
+     - 77.8
+     - 213.2
+     - 37.4
    * - ``u_part3`` (MY, north)
-     - 96.1
-     - 87.7
-     - 160.6
-     - 46.7
+     - 66.3
+     - 81.3
+     - 118.1
+     - 51.5
 
-The chain inputs meet setup in mode func too, the least being 140.9 ps at
-``u_part3``, where the first layout had missed by 8.3 ps.
+The chain inputs meet setup in mode func too, the least being 123.6 ps at
+``u_part3``.
 
 In mode shift the least setup slack over the whole design is 342.7 ps at SS
 and the least hold slack 7.7 ps at FF.
