@@ -457,8 +457,10 @@ in, ``prt_*`` out), setup at SS and hold at FF.
 The chain inputs meet setup in mode func too, the least being 123.6 ps at
 ``u_part3``.
 
-In mode shift the least setup slack over the whole design is 342.7 ps at SS
-and the least hold slack 7.7 ps at FF.
+In mode shift the least setup slack over the whole design is 458.1 ps at SS,
+on a crossing's maximum delay. The least hold slack at FF in mode shift,
+7.7 ps, is still that of the fourth layout, because the flat run of this
+layout at FF in mode shift had not finished when this plan was written.
 
 What was not run
 ----------------
@@ -468,6 +470,12 @@ extraction, and the analyzer grounds their coupling capacitance, so no
 crosstalk was analyzed. In mode shift the flat check holds the clock gates'
 test enables at 0, because the analyzer passes no clock through a gate whose
 test enable is held at 1 and would leave the gated registers untimed. The
-command and reset latencies are counted from the RTL and not simulated. The
-memories have a typical view only, so every path through them rests on that
-view and its 10% derate, and is an estimate.
+command and reset latencies are counted from the RTL and not simulated, and
+the bench from a parked engine ran on the RTL only, not on the final
+netlists. The flat check reports one full path for each partition and port
+group, the one with the least slack, so the port budget table shows that
+path and not the one that spends the most. On the north query leg the path
+to ``u_part3`` spends 430 ps, 2 ps more than the one shown. The pin spans in
+"Route and layers" are read from the partition's abstract, not from the
+bus-routes report. The memories have a typical view only, so every path
+through them rests on that view and its 10% derate, and is an estimate.
