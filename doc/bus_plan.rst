@@ -458,9 +458,10 @@ The chain inputs meet setup in mode func too, the least being 123.6 ps at
 ``u_part3``.
 
 In mode shift the least setup slack over the whole design is 458.1 ps at SS,
-on a crossing's maximum delay. The least hold slack at FF in mode shift,
-7.7 ps, is still that of the fourth layout, because the flat run of this
-layout at FF in mode shift had not finished when this plan was written.
+on the maximum delay of the length crossing into ``u_length_receiver``. The
+least hold slack at FF in mode shift, 7.7 ps, is still that of the fourth
+layout, because the flat run of this layout at FF in mode shift had not
+finished when this plan was written.
 
 What was not run
 ----------------
