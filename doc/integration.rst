@@ -175,52 +175,52 @@ and ``u_part3`` MY, so that every partition's pins face the spine.
      - 259
      - south
      - M3, M5, M7
-     - x 228.8 to 270.9
+     - x 229.2 to 270.2
      - in, out
    * - ``fill_*``
      - 515
      - south
      - M3, M5, M7
-     - x 242.3 to 273.5
+     - x 242.0 to 273.5
      - in, out
-   * - ``scan_en``
-     - 1
-     - south
-     - M3
-     - x 261.7 to 261.7
-     - in
    * - ``core_clk``
      - 1
      - south
      - M5
      - x 261.8 to 261.8
      - in
+   * - ``scan_en``
+     - 1
+     - south
+     - M7
+     - x 262.8 to 262.8
+     - in
    * - ``core_rst_n``
      - 1
      - south
-     - M3
-     - x 266.8 to 266.8
+     - M7
+     - x 264.1 to 264.1
      - in
    * - ``hclk``
      - 1
      - south
      - M3
-     - x 273.0 to 273.0
+     - x 266.1 to 266.1
      - in
    * - ``query_*``
      - 259
      - south
      - M3, M5, M7
-     - x 274.8 to 292.5
+     - x 274.5 to 292.3
      - in, out
    * - ``VDD``
-     - 25 shapes
+     - 96 shapes
      - over the core
      - M9
      -
      - power
    * - ``VSS``
-     - 25 shapes
+     - 97 shapes
      - over the core
      - M9
      -
