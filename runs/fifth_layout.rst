@@ -154,8 +154,8 @@ bench, took 62 minutes:
    figures: ... power_mw=145.22 period_ns=0.7407 setup_slack_ns=0.021266 hold_slack_ns=0.009699 ...
    SIGNOFF PASS attn_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-An earlier whole run on the same layout (commit 0e8b6ce's parent, before the
-``query_ready`` fix) also passed, but the top's levels check then read its
-report as stale, because ``rtl/top/berwick_attn.sv`` is among the inputs of
-the partition's bench and had changed since. That run is why the partition's
-row in runs/signoff.csv was first written at commit 812a7f0.
+An earlier whole run on the same layout, at commit 6d625c0 before the
+``query_ready`` fix, also passed (79 minutes at six cores, recorded in commit
+812a7f0), but the top's levels check then read its report as stale, because
+``rtl/top/berwick_attn.sv`` is among the inputs of the partition's bench and
+had changed since. The run above replaced it.
