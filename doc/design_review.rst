@@ -80,9 +80,12 @@ Bench runs are selected by the plusargs listed in design.json.
        top flops toggled while parked, near 30% of full-load power.
      - serious
      - The query, command and partial-result stations are gated by their
-       valids as well.
-     - Idle and full-load power at TT from the workload's parked and
-       sustained windows
+       valids as well. That left the top parked at 51.7% of full load on the
+       fourth layout, since the trunk and the always-on flops kept running,
+       so ``core_clk`` is now also gated at its root (P1 to P6 below).
+     - ``make check-idle-power`` from the workload's parked and sustained
+       windows: top 10.8% and partitions 0.9% of full load on the fifth
+       layout (limit 15%)
    * - R9
      - A ``LANES`` value between 64 and 128 costs area for no speed, and the
        2,048-cycle goal cannot hold at 64 lanes.
