@@ -159,3 +159,33 @@ An earlier whole run on the same layout, at commit 6d625c0 before the
 812a7f0), but the top's levels check then read its report as stale, because
 ``rtl/top/berwick_attn.sv`` is among the inputs of the partition's bench and
 had changed since. The run above replaced it.
+
+Flat timing
+-----------
+
+``make check-flat-timing`` on this layout, both levels flat in the sign-off
+timer, one mode and corner a session (about 15 minutes each at four
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+   * - func, SS
+     - +18.10 ps
+     - +20.56 ps
+   * - func, FF
+     - +209.25 ps
+     - +8.19 ps
+   * - shift, SS
+     - +458.06 ps
+     - +20.56 ps
+   * - shift, FF
+     - +608.53 ps
+     - +8.19 ps
+
+Every one of the 120,820 registers is clocked, and no endpoint is listed as
+known. The scan links' smaller hold margin leaves shift hold at FF at
++8.19 ps, the same as func.
