@@ -189,3 +189,42 @@ threads):
 Every one of the 120,820 registers is clocked, and no endpoint is listed as
 known. The scan links' smaller hold margin leaves shift hold at FF at
 +8.19 ps, the same as func.
+
+Top sign-off
+------------
+
+The top's whole run (``signoff run signoff/berwick_attn.toml -j 8
+--record``, started at commit aa80860) took 137 minutes, most of it in DRC on
+541 of the die's 2,703 windows. Its levels check read the partition's
+report above as passing on the same GDS and RTL.
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   figures: ... synth_cells=37207 ... power_mw=593.82 period_ns=0.7407 setup_slack_ns=0.031146 hold_slack_ns=0.008058 ...
+   SIGNOFF OPEN berwick_attn (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make check-ir-sum`` on the two reports:
+
+::
+
+   rail       attn_part  berwick_attn       sum   limit
+   VDD           0.407%        1.473%    1.880%    3.0%  pass
+   VSS           0.576%        1.005%    1.581%    3.0%  pass
+
+The six mutant survivors are the four memory wrappers' read-capture
+enables, bit 19 of the result buffer's ``STEPS`` count and, new with the park
+controller, its quiet term with the length wake stuck off. The first five
+change no port within a bench run; the RTL-only runs of tests/probes catch
+the capture and ``STEPS`` mutants by hand-made copies, but the mutation
+check runs only the sign-off bench. The sixth needs a bench run that writes
+``STEP_LEN`` in the very cycle the idle count completes, which none does yet.
+These stand in signoff/pending.
+
+Not run on this layout: a second DRC draw (``--seed``), and the CI run at the
+final commit (the dry run passed at commit aa80860, whose code is the same).
