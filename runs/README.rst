@@ -514,3 +514,29 @@ Cells exclude taps and fill.
      - 54,340
      -
      - Top grid from the current
+   * - Fifth layout, partition whole sign-off
+     - 0e8b6ce
+     - attn_part
+     - SIGNOFF PASS
+     - +21.3
+     - 0
+     - +9.7
+     -
+     - 0
+     - 53,761
+     - 123,365
+     - 10,448
+     - Fifth layout
+   * - Fifth layout, top whole sign-off
+     - aa80860
+     - berwick_attn
+     - SIGNOFF OPEN (mutants)
+     - +31.1
+     - 0
+     - +8.1
+     -
+     - 0
+     - 263,455
+     - 49,209
+     - 4,665
+     - Fifth layout
