@@ -1,5 +1,5 @@
 Fifth layout: park gate, SLVT clock trees, scan order by leaf and the top grid
-===========================================================================
+==============================================================================
 
 The fourth layout's top parked at 51.7% of its full-load power, failed its
 static drop share at 6.63%, and carried hold buffers on a quarter of its
