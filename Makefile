@@ -147,16 +147,23 @@ ci-layout: gds abstract $(PART)/placed.def $(TOP)/placed.def
 	$(MAKE) check-flow check-equivalence check-scan check-reset check-latency-final
 
 # Sign-off: both levels from a clean checkout to GDS, the sign-off command on
-# each, one whole run at a time, then the project's own checks. Every part
-# runs, and the target fails if any part failed.
+# each, one whole run at a time, and the project's own checks beside the
+# top's run, which needs the partition's report; the drop sum reads both
+# reports and comes last. Every part runs, and the target fails if any part
+# failed.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS = check-floorplan check-flow check-equivalence check-scan check-reset check-flat-timing check-vt \
-	check-clocks check-latency-final check-idle-power check-ir-sum
+	check-clocks check-latency-final check-idle-power
 
-.PHONY: signoff signoff-attn_part signoff-berwick_attn own-checks
+.PHONY: signoff signoff-attn_part signoff-berwick_attn signoff-top-and-checks own-checks
 signoff:
 	$(MAKE) all abstract
-	$(MAKE) -k -j1 signoff-attn_part signoff-berwick_attn own-checks
+	$(MAKE) -k signoff-attn_part; status=$$?; \
+	$(MAKE) -k -j2 signoff-top-and-checks || status=1; \
+	$(MAKE) check-ir-sum || status=1; \
+	exit $$status
+
+signoff-top-and-checks: signoff-berwick_attn own-checks
 
 signoff-attn_part signoff-berwick_attn: signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
