@@ -459,9 +459,8 @@ The chain inputs meet setup in mode func too, the least being 123.6 ps at
 
 In mode shift the least setup slack over the whole design is 458.1 ps at SS,
 on the maximum delay of the length crossing into ``u_length_receiver``. The
-least hold slack at FF in mode shift, 7.7 ps, is still that of the fourth
-layout, because the flat run of this layout at FF in mode shift had not
-finished when this plan was written.
+least hold slack at FF in mode shift is 8.2 ps (run "Fifth layout",
+``make check-flat-timing``).
 
 What was not run
 ----------------

@@ -9,11 +9,13 @@ pin is on the south edge and the supplies are the M9 straps. The block runs
 Its ports, registers and transfer rules are in "Berwick-ATTN interface" and
 its function in "Berwick-ATTN specification".
 
-The design is not signed off. The top fails its share of the static drop and
-the idle power limit, and both are open (see "Analyses"). The figures below
-come from the runs named with them, most from the record "Fourth layout and
-whole sign-off runs" (layout of commit f3d003e). Those in generated tables
-are written by make targets from the reports and are refreshed with them.
+The design is not signed off. The partition passes sign-off. The top passes
+every check but the mutation score of its bench, 24 of 30 mutants caught
+against 26 (see "What was not checked"). The figures below come from the runs
+named with them, most from the record "Fifth layout" (partition of commit
+213bd74, top of commit df1a95e, whole sign-off runs started at commits
+0e8b6ce and aa80860). Those in generated tables are written by make targets
+from the reports and are refreshed with them.
 
 Views
 -----
@@ -228,8 +230,8 @@ and ``u_part3`` MY, so that every partition's pins face the spine.
 
 .. pins end
 
-Made by ``make pin-table`` from the LEF views of the layout of commit
-f3d003e, rebuilt unchanged at commit 9fcc5bf. The top
+Made by ``make pin-table`` from the LEF views of the layout "Fifth layout".
+The top
 routes M1 to M7 and crosses the partitions on M7 only. The partitions route
 M1 to M6. M8 and M9 carry the top's supply mesh.
 
@@ -311,16 +313,19 @@ control output known after it.
 Power grid and bumps
 --------------------
 
-The top's grid has M7 straps every 10.8 um and M8 and M9 straps every
-21.6 um, joined down to the spine's M5 and M6 grid and, through the M6 to M7
-vias, to each partition's M6 straps, which are the partition's supply pins.
+The top's grid is derived from the partitions' current in "Berwick-ATTN
+specification", Power grid. Its M7 straps stand in pairs every 10.794 um,
+with a pair astride each partition's vertical centre line; M8 and M9 straps
+are 1.7 um wide every 5.4 um and carry power alone. They are joined down to
+the spine's M5 and M6 grid and, through 28-cut M6 to M7 via arrays, to each
+partition's M6 straps, which are the partition's supply pins.
 The partition's own grid has M5 straps every 2.16 um and M6 straps every
 5.4 um over M1 and M2 rails.
 
 The top's drop analysis assumes flip-chip bumps: 16 um pads, each rail's
 43.2 um apart both ways with the other rail's between them. A bump feeds
 the M9 straps of its own net under its pad, at points 2 um apart along each
-strap, 1,272 points on VDD and 1,188 on VSS. ``flow/scripts/bump_sources.py``
+strap, 3,710 points on VDD and 3,564 on VSS. ``flow/scripts/bump_sources.py``
 writes the points from the routed top's DEF into the top's sign-off
 configuration, so a new grid needs the points written again. The chip's
 bump map must give at least this density over the block, or the drop
@@ -335,35 +340,35 @@ next cannot start. ``STATUS.PARKED`` then reads 1. A fill beat, a query beat
 or a new step length wakes it with no loss, and the first transfer after
 parking is taken as in normal operation.
 
-In the layout of these views each partition stops its own gated clock, but
-the ``core_clk`` trunk, its buffers and about 680 top flops keep running
-while parked, which puts the top's idle power at 51.7% of full load. A park
-gate at the root of ``core_clk`` is being added, and the specification will
-describe the ports as follows:
+A park gate at the root of ``core_clk`` stops the clock to everything but a
+small always-on group of 24 free-running flops (the reset synchronizers, the
+park controller, the core-side synchronizers of the length request and the
+status acknowledge, and the fill and query pin registers' valid and group
+state), whose rules "Berwick-ATTN specification", Clocks, resets and parking,
+states in full. Seen from the ports:
 
-- The gate closes only when the engine is idle: no step in progress or able
+- The gate closes after 8 idle cycles in a row: no step in progress or able
   to start, nothing in any station, slot queue, fold or reply, the result
   buffer empty, no credit due with ``fill_credit`` low, no handshake in
   progress, and a status snapshot with ``PARKED`` set taken on the ``hclk``
-  side, after a fixed number of idle cycles that the specification sets.
+  side.
 - The fill and query pin registers stay on the ungated clock. A valid that
   they capture opens the gate for the next edge, so parking adds no cycle to
-  any latency bound and loses no transfer.
-- The synchronized length request, a status request from ``hclk``, a
-  synchronized copy of the core reset and ``scan_en`` open the gate as well.
+  any latency bound and loses no transfer. The latency bench started from a
+  parked engine gives the same bounds.
+- A new step length (the synchronized length request), a status request
+  from ``hclk``, a two-flop synchronized copy of the core reset and
+  ``scan_en`` open the gate as well.
 - ``query_ready`` and ``fill_credit`` hold their values while parked.
-- ``core_rst_n`` must be held long enough for the gate to open and every
-  synchronous reset to be seen, and the specification will state that
-  minimum width.
+- ``core_rst_n`` must be held low for at least 4 ``core_clk`` cycles.
 - On ``hclk`` only the register file is gated by AHB transfers. The
   synchronizers of the core's requests run on the ungated clock, and
   ``ahb_hresetn`` forces every ``hclk`` gate on.
 
-These figures await the layout with the park gate: the idle power of both
-levels, and the top's clock insertion with every clock latency that follows
-from it. The wake path needs the insertion below the gate to the top's port
-registers under about 550 ps at SS, well below that of the present tree
-(see "Analyses").
+The insertion below the gate to the top's port registers must stay under
+550 ps at SS so that the wake path closes; the top's latest register reads
+518.2 ps at SS in ``make check-clocks`` on the fifth layout, and the idle
+figures are in "Analyses".
 
 Timing exceptions
 -----------------
@@ -492,7 +497,7 @@ absorb ("Berwick-ATTN bus plan", Port budget).
 
 .. budget slack begin
 
-Setup slack at SS and hold slack at FF in ps, mode func, of the run "Fourth layout and whole sign-off runs", made by ``make analysis-figures`` from the reports of ``make check-flat-timing``.
+Setup slack at SS and hold slack at FF in ps, mode func, of the run "Fifth layout", made by ``make analysis-figures`` from the reports of ``make check-flat-timing``.
 
 .. list-table::
    :header-rows: 1
@@ -505,53 +510,53 @@ Setup slack at SS and hold slack at FF in ps, mode func, of the run "Fourth layo
      - ``u_part3`` (MY, north)
      - Least
    * - ``fill_*``
-     - 156.8 / 85.3
-     - 94.5 / 121.0
-     - 164.8 / 87.6
-     - 96.1 / 129.0
-     - 94.5 / 85.3
+     - 172.6 / 89.1
+     - 69.4 / 153.8
+     - 126.2 / 92.6
+     - 66.3 / 152.1
+     - 66.3 / 89.1
    * - ``qry_*``
-     - 150.8 / 104.4
-     - 101.4 / 126.5
-     - 199.6 / 75.4
-     - 106.0 / 92.0
-     - 101.4 / 75.4
+     - 109.7 / 108.3
+     - 84.1 / 143.3
+     - 189.6 / 83.6
+     - 109.4 / 137.3
+     - 84.1 / 83.6
    * - ``cmd_*``
-     - 302.3 / 81.2
-     - 208.5 / 83.6
-     - 295.6 / 83.3
-     - 167.7 / 87.7
-     - 167.7 / 81.2
+     - 256.1 / 78.3
+     - 148.1 / 85.0
+     - 255.4 / 77.8
+     - 118.9 / 81.2
+     - 118.9 / 77.8
    * - ``core_rst``
-     - 229.4 / 104.3
-     - 121.7 / 169.9
-     - 231.7 / 102.4
-     - 123.5 / 168.6
-     - 121.7 / 102.4
+     - 252.1 / 102.3
+     - 159.4 / 156.8
+     - 256.4 / 98.5
+     - 162.0 / 154.4
+     - 159.4 / 98.5
    * - ``scan_in*``
-     - 189.8 / 66.2
-     - 151.9 / 108.5
-     - 184.7 / 68.7
-     - 140.9 / 114.6
-     - 140.9 / 66.2
+     - 191.4 / 60.4
+     - 146.6 / 124.0
+     - 183.6 / 57.4
+     - 123.6 / 142.2
+     - 123.6 / 57.4
    * - ``prt_*``
-     - 41.7 / 58.6
-     - 158.7 / 51.7
-     - 59.3 / 56.2
-     - 160.6 / 46.7
-     - 41.7 / 46.7
+     - 276.6 / 34.9
+     - 134.9 / 61.9
+     - 213.2 / 37.4
+     - 118.1 / 51.5
+     - 118.1 / 34.9
    * - ``scan_out*``
-     - 209.1 / 117.5
-     - 167.6 / 200.7
-     - 128.9 / 120.4
-     - 147.2 / 206.8
-     - 128.9 / 117.5
+     - 258.7 / 120.5
+     - 191.1 / 183.9
+     - 303.6 / 112.3
+     - 189.4 / 189.9
+     - 189.4 / 112.3
 
 .. budget slack end
 
 ``core_clk`` and ``scan_en`` have no data budget. In mode ``shift`` the least
-flat slack over the whole design is 342.7 ps of setup at SS and 7.7 ps of
-hold at FF.
+flat slack over the whole design is 458.1 ps of setup at SS and 8.2 ps of
+hold at FF (run "Fifth layout", ``make check-flat-timing``).
 
 The Liberty views are written without derates and without the port drivers.
 The top derates the view's arcs as it derates any cell, so a derated view
@@ -569,7 +574,7 @@ leave out:
 Analyses
 --------
 
-Each figure is from the run named, on the layout of commit f3d003e. Figures
+Each figure is from the run named, on the layout "Fifth layout". Figures
 that rest on the memories' typical-only models or on the requirements' memory
 power estimates are estimates. That covers both drop figures, both full-load
 figures, and every path through a memory. The top's sign-off also counts
@@ -578,7 +583,7 @@ top's drop is an estimate too.
 
 .. analysis figures begin
 
-Figures of the run "Fourth layout and whole sign-off runs", made by ``make analysis-figures``.
+Figures of the run "Fifth layout", made by ``make analysis-figures``.
 
 .. list-table::
    :header-rows: 1
@@ -591,97 +596,95 @@ Figures of the run "Fourth layout and whole sign-off runs", made by ``make analy
      - Method
    * - Static drop
      - ``attn_part``
-     - VDD 0.33%, VSS 0.34%, estimate
+     - VDD 0.41%, VSS 0.58%, estimate
      - 0.7%
      - sign-off drop check, feeds at the M6 pins; memory power estimated
    * - Static drop
      - ``berwick_attn``
-     - VDD 6.63%, VSS 5.96%, estimate
+     - VDD 1.47%, VSS 1.01%, estimate
      - 2.3%
      - sign-off drop check, feeds at the bumps, each partition at its own run's power; memory power estimated
    * - Static drop
      - sum
-     - VDD 6.96%, VSS 6.30%, estimate
+     - VDD 1.88%, VSS 1.58%, estimate
      - 3%
      - ``make check-ir-sum`` on the two reports
    * - Full-load power at TT
      - ``attn_part``
-     - 148.9 mW, of which 87.1 mW in memories, estimate
+     - 145.2 mW, of which 87.1 mW in memories, estimate
      -
      - sign-off power check over the sustained window; memory power estimated
    * - Full-load power at TT
      - ``berwick_attn``
-     - 607.9 mW, of which 601.8 mW in memories and partitions, estimate
+     - 593.8 mW, of which 587.1 mW in memories and partitions, estimate
      -
      - sign-off power check over the sustained window; memory power estimated
    * - Idle against full load, standard cells at TT
      - ``attn_part``
-     - 0.7% (0.433 of 62.379 mW, worst of 4 instances)
+     - 0.9% (0.512 of 58.856 mW, worst of 4 instances)
      - 15%
      - ``make check-idle-power``, parked and sustained windows of the workload
    * - Idle against full load, standard cells at TT
      - ``berwick_attn``
-     - 51.7% (3.367 of 6.510 mW)
+     - 10.8% (0.770 of 7.122 mW)
      - 15%
      - ``make check-idle-power``, parked and sustained windows of the workload
    * - SLVT share of cells
      - ``attn_part``
-     - 12.8% of 134,899
+     - 12.3% of 123,365
      - 35%
      - ``make check-vt`` on the final netlist
    * - SLVT share of cells
      - ``berwick_attn``
-     - 8.8% of 55,925
+     - 12.6% of 49,209
      - 35%
      - ``make check-vt`` on the final netlist
    * - Clock insertion, ``core_clk``
      - ``attn_part``
-     - 416.5 ps at SS, 308.3 at TT, 245.9 at FF (mean of the registers)
+     - 287.4 ps at SS, 226.2 at TT, 194.0 at FF (mean of the registers)
      -
      - sign-off clock check
    * - Skew at the port registers
      - ``attn_part``
-     - 16.0 ps at SS and 28.1 ps at FF from the mean; 32.0 ps in sign-off at FF
+     - 11.1 ps at SS and 17.9 ps at FF from the mean; 17.3 ps in sign-off at FF
      - 30 ps; 37.0 ps in sign-off
      - ``make check-clocks``, sign-off clock check
    * - Clock insertion, ``core_clk``
      - ``berwick_attn``
-     - 709.5 ps at SS, 525.9 at TT, 418.7 at FF (mean of the top's registers)
+     - 517.6 ps at SS, 412.1 at TT, 356.3 at FF (mean of the top's registers)
      -
      - sign-off clock check
    * - Skew at the port registers
      - ``berwick_attn``
-     - 11.2 ps in sign-off at FF; registers facing a partition within 15.7 ps (SS) and 12.8 ps (FF) of its insertion
+     - 7.0 ps in sign-off at FF; registers facing a partition within 14.4 ps (SS) and 11.2 ps (FF) of its insertion
      - 37.0 ps; 30 ps
      - sign-off clock check, ``make check-clocks``
    * - Clock insertion, ``hclk``
      - ``berwick_attn``
-     - 100.5 ps at SS, 70.3 at TT, 53.2 at FF
+     - 133.3 ps at SS, 99.6 at TT, 82.0 at FF
      -
      - sign-off clock check
    * - Partition clock pins
      - ``berwick_attn``
-     - reached at 267.9 to 272.0 ps (SS) and 152.1 to 162.3 ps (FF); the partition's view adds 409.0 ps (SS) and 239.2 ps (FF) to its registers
+     - reached at 219.8 to 220.8 ps (SS) and 151.8 to 155.5 ps (FF); the partition's view adds 284.1 ps (SS) and 192.0 ps (FF) to its registers
      -
      - ``make check-clocks``, the view's clock tree paths at the pin's slew
    * - Utilization
      - ``attn_part``
-     - 54.4% of the core less macros, 67.2% with memories
+     - 52.1% of the core less macros, 65.5% with memories
      - 72% (placement density)
      - ``make check-clocks``, from the routed database
    * - Utilization
      - ``berwick_attn``
-     - 19.6% of the core less macros, 86.8% with partitions and memory
+     - 18.6% of the core less macros, 86.7% with partitions and memory
      - 65% (placement density)
      - ``make check-clocks``, from the routed database
 
 .. analysis figures end
 
-The top's drop is the partitions' current (about 870 mA from the bumps to
-the partitions' M6 pins), and trial grids with M7, M8 and M9 straps every
-5.4 um read 2.40% and 1.91%, not yet in the layout. The top's idle power is
-open until the park gate is in. The partition's port register figure of
-28.1 ps at FF is close to its 30 ps bound.
+The top's idle figure is split in ``make check-idle-power`` into the clock
+tree below and ahead of the park gate (0.564 mW), the always-on group
+(0.042 mW), the ``hclk`` domain (0.017 mW) and leakage (0.147 mW).
 
 What was not checked
 --------------------
@@ -699,4 +702,7 @@ What was not checked
 - In mode ``shift`` flat timing holds the clock gates' test enables at 0,
   because the analyzer passes no clock through a gate whose test enable is
   held at 1.
-- The top's mutation score is 83% against 85% (open).
+- The top's mutation score is 80% (24 of 30) against 85% (open). The six
+  survivors change no port in any run the bench can make: four memory
+  wrappers' read-capture enables, bit 19 of the ``STEPS`` count, and a term
+  of the park controller that its idle input already holds.
