@@ -194,3 +194,35 @@ $(POWER)/u_part%.txt: $(foreach window,$(POWER_WINDOWS),$(POWER)/$(window)/u_par
 	SDC=constraints/attn_part.sdc ACTIVITIES="$(call power_activities,u_part$*,berwick_attn_tb/dut/u_part$*)" RESULT=$@ \
 	$(POWER_ANALYZE) tests/power/level_power.tcl > $(POWER)/u_part$*.log 2>&1 \
 		|| (grep -v "^Warning" $(POWER)/u_part$*.log | tail -5; false)
+
+# RTL-only runs of the benches, built by the simulator in its Verilator mode
+# with the options of the sign-off bench's build: the latency bench, and the
+# sign-off bench with the probes and assertions that reach into the design
+# (PROBE_DEFINES = -DRTL_PROBES leaves out the park controller's probes).
+VERILATE = poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -y tb/models
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+LATENCY_BUILD = $(CURDIR)/build/tb/latency
+PROBE_BUILD = $(CURDIR)/build/tb/probes
+PROBE_DEFINES ?= -DRTL_PROBES -DPARK_PROBES
+
+.PHONY: latency-bench probe-bench
+latency-bench:
+	mkdir -p $(LATENCY_BUILD)
+	$(VERILATE) -j 4 -O2 --top-module latency_tb $(DESIGN_FILES) model/attn_model_pkg.sv tests/latency/latency_tb.sv \
+		-Mdir $(LATENCY_BUILD) > $(LATENCY_BUILD).log 2>&1 || (grep -E "%Error" $(LATENCY_BUILD).log; false)
+	test -x $(LATENCY_BUILD)/Vlatency_tb
+
+probe-bench:
+	mkdir -p $(PROBE_BUILD)
+	$(VERILATE) -j 4 $(PROBE_DEFINES) --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module berwick_attn_tb $(DESIGN_FILES) $(BENCH_FILES) \
+		tb/sram_capture_check.sv -Mdir $(PROBE_BUILD) > $(PROBE_BUILD).log 2>&1 || (grep -E "%Error" $(PROBE_BUILD).log; false)
+	test -x $(PROBE_BUILD)/Vberwick_attn_tb
+
+ci-latency: latency-bench
+	LATENCY_BUILD=$(LATENCY_BUILD) tests/latency/run.sh
+	LATENCY_BUILD=$(LATENCY_BUILD) tests/latency/run.sh +parked
+
+ci-probes: probe-bench
+	PROBE_BUILD=$(PROBE_BUILD) tests/probes/run.sh
