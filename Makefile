@@ -132,13 +132,9 @@ ci-function-attn_part:
 ci-function-berwick_attn:
 	signoff run signoff/berwick_attn.toml --only lock,design,bench,mutants,coverage -j 5 --out $(CI)/berwick_attn
 
-ci-latency:
-	tests/latency/run.sh
-	tests/latency/run.sh +parked
-
-# bench runs that read or set state inside the RTL, which sign-off's bench may not reach
-ci-probes:
-	tests/probes/run.sh
+# ci-latency and ci-probes, in tools/checks.mk, build the latency bench and the
+# bench with the probes that read or set state inside the RTL, which sign-off's
+# bench may not reach, and run them
 
 ci-layout: gds abstract $(PART)/placed.def $(TOP)/placed.def
 	signoff run signoff/attn_part.toml --early $(PART)/placed.def -j 4 --out $(CI)/early_attn_part

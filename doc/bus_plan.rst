@@ -81,7 +81,7 @@ and scale beat to its first word in each of the four partitions, all at
 registers load each word on the same edge, and every partition's partial
 beats reach the combine input in 2 cycles. The same bench on the RTL,
 started from a parked engine with the park gate closed
-(``tests/latency/run.sh +parked``, run record "Parking bench and the top's
+(``make ci-latency``, its ``+parked`` run; run record "Parking bench and the top's
 survivors"), gives fill 5, credit 1, query 3 and partial 2, so waking adds no
 cycle. The command and reset latencies are counted from the RTL and are not
 measured by the bench. The top's own groups leave reset from ``reset_fill``,

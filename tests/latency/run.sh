@@ -1,12 +1,9 @@
 #!/bin/sh
+# Runs the latency bench on the RTL, built by 'make latency-bench' into
+# LATENCY_BUILD; the arguments are the run's plusargs.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="${LATENCY_BUILD:-$root/build/tb/latency}"
 cd "$root"
-mkdir -p "$out"
-
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-verilator --binary --timing -j "${JOBS:-4}" -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module latency_tb -y tb/models $files model/attn_model_pkg.sv tests/latency/latency_tb.sv \
-  -Mdir "$out" > "$out.log" 2>&1 || { grep -E "%Error" "$out.log"; exit 1; }
-"$out/Vlatency_tb" "$@"
+bench="${LATENCY_BUILD:?built by make latency-bench}/Vlatency_tb"
+test -x "$bench" || { echo "no latency bench at $bench: make latency-bench"; exit 1; }
+"$bench" "$@"

@@ -1,20 +1,15 @@
 #!/bin/sh
-# RTL-only runs of the bench, with the probes and assertions that reach into the design;
-# each argument is one run's plusargs, and with none every run of design.json is made, then
-# steps_wrap. PROBES=RTL_PROBES leaves out the park controller's probes.
+# RTL-only runs of the bench, with the probes and assertions that reach into the design,
+# built by 'make probe-bench' into PROBE_BUILD; each argument is one run's plusargs, and
+# with none every run of design.json is made, then steps_wrap.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="${PROBES_BUILD:-$root/build/tb/probes}"
+out="${PROBE_BUILD:?built by make probe-bench}"
 cd "$root"
 mkdir -p "$out"
 
-files=$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-files="$files tb/sram_capture_check.sv"
-defines=$(for name in ${PROBES:-RTL_PROBES PARK_PROBES}; do printf -- '-D%s ' "$name"; done)
-verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $defines \
-  --x-initial unique --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  --top-module berwick_attn_tb -y tb/models $files \
-  -Mdir "$out" > "$out.log" 2>&1 || { grep -E "%Error" "$out.log"; exit 1; }
+bench="$out/Vberwick_attn_tb"
+test -x "$bench" || { echo "no probe bench at $bench: make probe-bench"; exit 1; }
 
 if [ $# -eq 0 ]; then
   python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > "$out/runs"
@@ -26,7 +21,7 @@ fi
 status=0
 while read -r run; do
   log="$out/$(echo "$run" | tr -d '+' | tr ' ' ',').log"
-  "$out/Vberwick_attn_tb" +verilator+rand+reset+2 $run +period_ns=0.7407 > "$log" 2>&1 || true
+  "$bench" +verilator+rand+reset+2 $run +period_ns=0.7407 > "$log" 2>&1 || true
   if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error|Assertion failed" "$log"; then
     echo "pass $run"
   else
