@@ -224,7 +224,9 @@ change no port within a bench run; the RTL-only runs of tests/probes catch
 the capture and ``STEPS`` mutants by hand-made copies, but the mutation
 check runs only the sign-off bench. The sixth needs a bench run that writes
 ``STEP_LEN`` in the very cycle the idle count completes, which none does yet.
-These stand in signoff/pending.
+These stand in signoff/pending. (Corrected in the record "Top mutants after
+three rounds of tests": the sixth is redundant logic, equivalent to the
+design, and no run can catch it.)
 
 Not run on this layout: a second DRC draw (``--seed``), and the CI run at the
 final commit (the dry run passed at commit aa80860, whose code is the same).
