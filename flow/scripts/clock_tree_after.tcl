@@ -40,10 +40,11 @@ source [file join [file dirname $::env(POST_CTS_TCL)] park_balance.tcl]
 # Functional paths get the full hold margin. A scan link now joins two flops
 # on one leaf, or on neighbouring leaves, and is inside the block, so it gets
 # only the margin that flat timing takes from a block's own paths.
+source [file join [file dirname $::env(POST_CTS_TCL)] hold_args.tcl]
 set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
 set_disable_timing -from CLK -to SI $scan_flops
-repair_timing_helper
+repair_timing_helper {*}$::hold_args
 unset_disable_timing -from CLK -to SI $scan_flops
-repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) {*}$::hold_args -verbose
 detailed_placement
 check_placement -verbose
