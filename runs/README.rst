@@ -540,3 +540,29 @@ Cells exclude taps and fill.
      - 49,209
      - 4,665
      - Fifth layout
+   * - Hold repair of missed ends only, trial
+     - f9e18d9
+     - attn_part
+     - sign-off slack, clocks, electrical (partial)
+     - +24.4
+     - 0
+     - +6.4
+     -
+     -
+     - 53,761
+     - 116,948
+     - 4,572
+     - Hold repair of missed ends only
+   * - Hold repair of missed ends only, trial
+     - f9e18d9
+     - berwick_attn
+     - final report
+     - +58.3
+     -
+     - +3.9
+     -
+     -
+     - 263,455
+     - 45,688
+     - 1,347
+     - Hold repair of missed ends only
