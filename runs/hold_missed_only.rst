@@ -112,8 +112,20 @@ slack,clocks,electrical``, a partial run, SIGNOFF PARTIAL):
    shift SS  setup +6687.2   hold +13.9
    shift FF  setup +6810.4   hold  +6.4
 
+The same checks on the trial top (``--only slack,electrical``):
+
+::
+
+   PASS  electrical   13 of 13 items passed, 431 s
+   PASS  slack        42 of 42 items passed, 434 s
+
+   func  SS  setup +421.8 ps  hold +19.5 ps
+   func  TT  setup +530.0    hold +12.1
+   func  FF  setup +589.8    hold  +2.6
+   shift (the same figures)
+
 The fifth layout's partition read +21.3 ps of setup and +9.7 ps of hold in
-its whole run. The least hold slack is now on a functional path inside the
+its whole run, and its top +31.1 ps and +8.1 ps. The least hold slack is now on a functional path inside the
 outlier gather (``u_outlier_gather.product[1][23]`` to
 ``u_low_pair.s1_near_sign``), 5.6 ps under the flow's margin.
 
@@ -123,5 +135,12 @@ What is open
 - No whole sign-off run, no flat timing and no own checks were made on this
   layout; the flat hold margin inside a partition was 1.5 ps under the
   partition's own figure on the fifth layout, which the +6.4 ps covers.
+- The top's least hold slack at sign-off, +2.6 ps at FF from
+  ``u_fill_tracker.beat_data[323]`` to ``u_north_fill.data[323]``, is 2.4 ps
+  under the flow's 5 ps margin after routing. Before the sixth layout the
+  top's routed hold margin should rise so that sign-off keeps the fifth
+  layout's few picoseconds in hand; the cost is a few of the buffers saved.
+- The top's setup slack rose from +31.1 to +421.8 ps; the record does not
+  yet say which fifth-layout path the hold buffers had made critical.
 - Turning both switches on makes the sixth layout, which needs both whole
   sign-off runs before it replaces the fifth.
