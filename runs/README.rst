@@ -556,10 +556,10 @@ Cells exclude taps and fill.
    * - Hold repair of missed ends only, trial
      - f9e18d9
      - berwick_attn
-     - final report
-     - +58.3
-     -
-     - +3.9
+     - sign-off slack, electrical (partial)
+     - +421.8
+     - 0
+     - +2.6
      -
      -
      - 263,455
