@@ -540,6 +540,32 @@ Cells exclude taps and fill.
      - 49,209
      - 4,665
      - Fifth layout
+   * - Release 1.0, partition (clean checkout)
+     - 095574d
+     - attn_part
+     - SIGNOFF PASS
+     - +21.3
+     - 0
+     - +9.7
+     -
+     - 0
+     - 53,761
+     - 123,365
+     - 10,448
+     - Release 1.0: clean-checkout sign-off
+   * - Release 1.0, top (clean checkout)
+     - 095574d
+     - berwick_attn
+     - SIGNOFF OPEN (mutants)
+     - +31.1
+     - 0
+     - +8.1
+     -
+     - 0
+     - 263,455
+     - 49,209
+     - 4,665
+     - Release 1.0: clean-checkout sign-off
    * - Hold repair of missed ends only, trial
      - f9e18d9
      - attn_part
