@@ -583,7 +583,7 @@ Cells exclude taps and fill.
      - f9e18d9
      - berwick_attn
      - sign-off slack, electrical (partial)
-     - +421.8
+     - +66.4
      - 0
      - +2.6
      -

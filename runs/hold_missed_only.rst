@@ -119,10 +119,12 @@ The same checks on the trial top (``--only slack,electrical``):
    PASS  electrical   13 of 13 items passed, 431 s
    PASS  slack        42 of 42 items passed, 434 s
 
-   func  SS  setup +421.8 ps  hold +19.5 ps
-   func  TT  setup +530.0    hold +12.1
-   func  FF  setup +589.8    hold  +2.6
-   shift (the same figures)
+   func  SS  setup  +66.4 ps  hold +19.5 ps
+   func  TT  setup +178.9    hold +12.1
+   func  FF  setup +227.2    hold  +2.6
+   shift SS  setup +421.8    hold +19.5
+   shift TT  setup +530.0    hold +12.1
+   shift FF  setup +589.8    hold  +2.6
 
 The fifth layout's partition read +21.3 ps of setup and +9.7 ps of hold in
 its whole run, and its top +31.1 ps and +8.1 ps. The least hold slack is now on a functional path inside the
@@ -140,7 +142,12 @@ What is open
   under the flow's 5 ps margin after routing. Before the sixth layout the
   top's routed hold margin should rise so that sign-off keeps the fifth
   layout's few picoseconds in hand; the cost is a few of the buffers saved.
-- The top's setup slack rose from +31.1 to +421.8 ps; the record does not
-  yet say which fifth-layout path the hold buffers had made critical.
+- The top's functional setup slack at SS rose from +31.1 to +66.4 ps. The
+  fifth layout's least setup slack was on an input port path,
+  ``fill_data[402]`` to ``u_fill_tracker.beat_data[402]``, whose hold
+  repair had padded it; in this trial the least is inside the combine
+  unit's multiplier (``u_combine.multiplier_a_q[0]`` to
+  ``u_combine.u_multiplier.s1_part[0][27]``). An earlier version of this
+  record gave the shift mode's +421.8 ps as the functional figure.
 - Turning both switches on makes the sixth layout, which needs both whole
   sign-off runs before it replaces the fifth.
