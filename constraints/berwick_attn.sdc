@@ -117,3 +117,16 @@ if {$mode eq "shift"} {
     set_output_delay {*}$bus_outside -max 200 [get_ports {scan_out[19]}]
     set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[19]}]
 }
+
+# Flow only: the top's layout sets INPUT_HOLD_MARGIN. The flow times the
+# stream inputs from the mean clock arrival over the top's own registers and
+# the partitions' clock pins. Read flat, as the chip is read once the
+# partitions are in it, the mean counts every partition register too; with
+# the partitions of the record "Hold repair of missed ends only" it lay
+# 12.5 ps earlier at FF and 24.2 ps at SS, and took as much from the hold of
+# each stream input (flat FF hold -6.5 ps from fill_data to the pin
+# registers). The flow therefore repairs the stream inputs' hold with that
+# much more in hand. Sign-off and flat timing read the budgets as above.
+if {[info exists ::env(INPUT_HOLD_MARGIN)]} {
+    set_input_delay {*}$core_outside -min [expr {-$::env(INPUT_HOLD_MARGIN)}] [get_ports $stream_inputs]
+}

@@ -78,9 +78,10 @@ export MAX_ROUTING_LAYER = M6
 export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/route_repair.tcl
 # hold repair of the ends that miss the margin only, and the scan links'
 # own margin after global routing too (flow/scripts/hold_args.tcl,
-# flow/scripts/global_route_repair.tcl); off in the fifth layout
-export HOLD_MISSED_ONLY ?= 0
-export GRT_SCAN_MARGIN ?= 0
+# flow/scripts/global_route_repair.tcl); on from the sixth layout, off in
+# the fifth, whose repair padded ends that met the margin
+export HOLD_MISSED_ONLY ?= 1
+export GRT_SCAN_MARGIN ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_route_repair.tcl
 export ROUTED_SETUP_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 12

@@ -81,10 +81,17 @@ export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/route_repair.tcl
 # hold repair of the ends that miss the margin only, and the scan links'
 # own margin after global routing too (flow/scripts/hold_args.tcl,
-# flow/scripts/global_route_repair.tcl); off in the fifth layout
-export HOLD_MISSED_ONLY ?= 0
-export GRT_SCAN_MARGIN ?= 0
+# flow/scripts/global_route_repair.tcl); on from the sixth layout, off in
+# the fifth, whose repair padded ends that met the margin
+export HOLD_MISSED_ONLY ?= 1
+export GRT_SCAN_MARGIN ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/global_route_repair.tcl
 export ROUTED_SETUP_MARGIN = 5
-export ROUTED_HOLD_MARGIN = 5
+# Sign-off read the top's least hold 2.4 ps under the flow's routed margin
+# of 5 ps once only missed ends were repaired (record "Hold repair of missed
+# ends only"), so the routed margin keeps that difference and a few ps more.
+export ROUTED_HOLD_MARGIN = 9
+# the stream inputs' hold is repaired against the earlier mean arrival that
+# flat timing takes over the partitions' registers (constraints/berwick_attn.sdc)
+export INPUT_HOLD_MARGIN = 16
 export PRE_FINAL_REPORT_TCL = $(SCRIPTS)/top_final.tcl
