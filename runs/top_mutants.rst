@@ -83,6 +83,27 @@ bench can make, so no further test of the sign-off bench reaches them; the
 design and the draw are not changed to remove a mutant. The figure stands at 24 of 30, and the
 top is not signed off on this check.
 
-Not tried: a larger ``patience`` for the proofs, which might settle mutant
-26 as equivalent and draw another in its place, but would leave the four
-capture enables and ``STEPS`` bit 19, two more than the bar allows.
+Mutants run with the sign-off command's version 1.6d
+-----------------------------------------------------
+
+``signoff run signoff/berwick_attn.toml --only mutants -j 6`` on commit
+e55821e, with ``patience = 10`` added to a working copy of the
+configuration, ran from 11:55 to 12:15 UTC on 2026-12-23 (1,216 s) and gave
+25 of 30 caught (83.3%, bar 85%) and 14 of 20 in the control draw:
+
+::
+
+   OPEN  mutants      1 of 2 items passed, 1216 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+
+This version proves mutant 26 (the redundant ``!length_wake`` term)
+equivalent by a combinational proof of the term, and the mutant drawn in its
+place (32, ``u_south_query.bank`` stuck at 1) fails the run
+``test=outliers,seed=2``. The other five survivors stand as traced above.
+The larger ``patience`` did not change the proofs' limits: their command
+lines carry the same 20 s of CPU for each proof and 97 s for each spread
+analysis as in the release run, so the new figure comes from the new
+version, and ``patience`` stays out of the committed configuration. The
+spread analyses of the four capture enables and of ``STEPS`` bit 19 ran out
+of their 97 s (the query buffer's at depth 63), so none of them is set
+aside. With 25 of 30 the top stays one mutant short of the bar.
