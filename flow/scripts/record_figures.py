@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+"""Write runs/signoff.csv, the figures that the sign-off command's record
+check compares a whole run against, from the reports of each level's whole
+run. The rows already in the file name the figures; only their values are
+written. Usage: record_figures.py CSV LEVEL=REPORT [LEVEL=REPORT ...]"""
+import csv
+import json
+import sys
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit(__doc__)
+    path = sys.argv[1]
+    figures = {}
+    for argument in sys.argv[2:]:
+        level, report = argument.split("=", 1)
+        with open(report) as handle:
+            data = json.load(handle)
+        if data.get("not_run"):
+            sys.exit(f"record figures: {report} is not a whole run (not run: {', '.join(data['not_run'])})")
+        figures[level] = data["figures"]
+    with open(path) as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != ["name", "figure", "value"]:
+        sys.exit(f"record figures: {path} has no header name,figure,value")
+    out = [rows[0]]
+    for row in rows[1:]:
+        if len(row) != 3:
+            sys.exit(f"record figures: unparsed row {row}")
+        level, figure, _ = row
+        if level not in figures:
+            sys.exit(f"record figures: no report given for {level}")
+        if figure not in figures[level]:
+            sys.exit(f"record figures: {level} report has no figure {figure}")
+        out.append([level, figure, f"{figures[level][figure]:.6g}"])
+    with open(path, "w", newline="") as handle:
+        csv.writer(handle, lineterminator="\n").writerows(out)
+    print(f"record figures: {len(out) - 1} figures written to {path}")
+
+
+if __name__ == "__main__":
+    main()
