@@ -8,6 +8,9 @@ wherever the stage has a clock tree. Synthesis slack is the synthesis estimate
 with the trial's 82 ps of uncertainty. A sign-off row gives the slack of the
 sign-off command's own timer, from the record or from runs/signoff.csv, and a
 row whose record gives no figure for a column leaves it empty.
+runs/signoff.csv, the figures that the sign-off command's record check
+compares each whole run against, is written by ``make record-figures``
+(flow/scripts/record_figures.py) from both levels' whole-run reports.
 
 DRC counts the router's violations. In a sign-off row it counts the markers of
 the sign-off deck outside the rules that stock blocks break too, which are
@@ -592,3 +595,29 @@ Cells exclude taps and fill.
      - 45,688
      - 1,347
      - Hold repair of missed ends only
+   * - Sixth layout, partition whole sign-off
+     - b055882
+     - attn_part
+     - SIGNOFF PASS
+     - +24.4
+     - 0
+     - +6.4
+     -
+     - 0
+     - 53,761
+     - 116,948
+     - 4,572
+     - Sixth layout: hold repair of missed ends only
+   * - Sixth layout, top whole sign-off
+     - b055882
+     - berwick_attn
+     - SIGNOFF FAIL (record, since rewritten; mutants open)
+     - +13.2
+     - 0
+     - +2.8
+     -
+     - 0
+     - 263,455
+     - 45,588
+     - 1,607
+     - Sixth layout: hold repair of missed ends only
