@@ -151,3 +151,9 @@ What is open
   record gave the shift mode's +421.8 ps as the functional figure.
 - Turning both switches on makes the sixth layout, which needs both whole
   sign-off runs before it replaces the fifth.
+
+Both switches are on from commit b055882, which makes the sixth layout with
+the top's routed hold margin raised and a flow-only hold margin on the
+stream inputs; flat timing on this trial failed hold at FF by up to
+6.45 ps on those inputs (record "Sixth layout: hold repair of missed ends
+only").
