@@ -36,6 +36,7 @@ set ::clock_tree_built 1
 source $::env(DESIGN_SDC)
 estimate_parasitics -placement
 source [file join [file dirname $::env(POST_CTS_TCL)] park_balance.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] partition_balance.tcl]
 
 # Functional paths get the full hold margin. A scan link now joins two flops
 # on one leaf, or on neighbouring leaves, and is inside the block, so it gets
