@@ -485,8 +485,12 @@ top's registers that face that partition, and the partition keeps its port
 registers within 30 ps of its own mean. The partition's insertion, as its
 Liberty view gives it at the slew of the pin, the arrival at the four pins in
 the present top and both distances are given in "Analyses" (rows "Partition
-clock pins" and "Skew at the port registers"). These latencies await the
-layout with the park gate.
+clock pins" and "Skew at the port registers"). The tree builder counts a
+partition's insertion only in part, so after the tree the top's flow puts a
+chain of clock buffers ahead of each partition pin until the pin's arrival
+plus the view's insertion meets the mean arrival of the top's registers
+(flow/scripts/partition_balance.tcl, from the seventh layout on; record
+"Seventh layout: partition clock pins balanced").
 
 The partition's sign-off checks its side of every budget, and only flat
 timing sees whether the top keeps to its side. The table gives the slack

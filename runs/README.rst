@@ -621,3 +621,29 @@ Cells exclude taps and fill.
      - 45,588
      - 1,607
      - Sixth layout: hold repair of missed ends only
+   * - Seventh layout, top whole sign-off
+     - 5e74f23
+     - berwick_attn
+     - SIGNOFF FAIL (levels and record, on a rewritten partition GDS; mutants open)
+     - +7.3
+     - 0
+     - +4.4
+     -
+     - 0
+     - 263,455
+     - 45,795
+     - 1,736
+     - Seventh layout: partition clock pins balanced
+   * - Seventh layout, top partial sign-off on the judged partition GDS
+     - 5e74f23
+     - berwick_attn
+     - levels, power, drop, record and slack pass; goals not judged in a partial run
+     - +7.3
+     - 0
+     - +4.4
+     -
+     -
+     - 263,455
+     - 45,795
+     - 1,736
+     - Seventh layout: partition clock pins balanced
