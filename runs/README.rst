@@ -647,3 +647,16 @@ Cells exclude taps and fill.
      - 45,795
      - 1,736
      - Seventh layout: partition clock pins balanced
+   * - Seventh layout, top whole sign-off on the judged partition GDS
+     - 628df01
+     - berwick_attn
+     - SIGNOFF OPEN (mutants)
+     - +7.3
+     - 0
+     - +4.4
+     -
+     - 0
+     - 263,455
+     - 45,795
+     - 1,736
+     - Seventh layout: partition clock pins balanced

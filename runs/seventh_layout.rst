@@ -185,3 +185,26 @@ CI dry run
 20:21 to 21:00 UTC, passed in 2,314 s. Its clean build of the top logged the
 same four balance lines as above, and its mutants-only run of the top read
 24 of 30.
+
+Top whole sign-off on the judged partition GDS
+----------------------------------------------
+
+``make signoff-berwick_attn SIGNOFF_JOBS=8`` at commit 628df01 (flow,
+constraints and RTL of 5e74f23), from 20:56 to 23:00 UTC, with the partition
+GDS that the partition's run judged:
+
+::
+
+   PASS  slack        42 of 42 items passed, 1266 s
+   PASS  ir           2 of 2 items passed, 2646 s
+   OPEN  mutants      1 of 2 items passed, 2800 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 7398 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN berwick_attn (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +7.3 ps, hold +4.4 ps, 593.6 mW, drop 1.47% (VDD); ``make
+check-ir-sum``: 1.885% and 1.581% against 3.0%, pass. The top is open on
+mutants alone, as in signoff/pending.
