@@ -10,12 +10,13 @@ Its ports, registers and transfer rules are in "Berwick-ATTN interface" and
 its function in "Berwick-ATTN specification".
 
 The design is not signed off. The partition passes sign-off. The top passes
-every check but the mutation score of its bench, 24 of 30 mutants caught
+every check but the mutation score of its bench, 25 of 30 mutants caught
 against 26 (see "What was not checked"). The figures below come from the runs
-named with them, most from the record "Fifth layout" (partition of commit
-213bd74, top of commit df1a95e, whole sign-off runs started at commits
-0e8b6ce and aa80860). Those in generated tables are written by make targets
-from the reports and are refreshed with them.
+named with them, most from the record "Release 1.1: clean-checkout sign-off
+of the seventh layout" (a clean-checkout ``make signoff`` at commit 8b8a6ce,
+which built the seventh layout). Those in generated tables are written by
+make targets from the reports and are refreshed with them; the prose names
+the run of each other figure.
 
 Views
 -----
@@ -177,13 +178,13 @@ and ``u_part3`` MY, so that every partition's pins face the spine.
      - 259
      - south
      - M3, M5, M7
-     - x 229.2 to 270.2
+     - x 229.1 to 269.2
      - in, out
    * - ``fill_*``
      - 515
      - south
      - M3, M5, M7
-     - x 242.0 to 273.5
+     - x 242.8 to 274.3
      - in, out
    * - ``core_clk``
      - 1
@@ -195,25 +196,25 @@ and ``u_part3`` MY, so that every partition's pins face the spine.
      - 1
      - south
      - M7
-     - x 262.8 to 262.8
+     - x 262.7 to 262.7
      - in
    * - ``core_rst_n``
      - 1
      - south
      - M7
-     - x 264.1 to 264.1
+     - x 269.7 to 269.7
      - in
    * - ``hclk``
      - 1
      - south
      - M3
-     - x 266.1 to 266.1
+     - x 270.5 to 270.5
      - in
    * - ``query_*``
      - 259
      - south
      - M3, M5, M7
-     - x 274.5 to 292.3
+     - x 274.9 to 292.4
      - in, out
    * - ``VDD``
      - 96 shapes
@@ -230,7 +231,7 @@ and ``u_part3`` MY, so that every partition's pins face the spine.
 
 .. pins end
 
-Made by ``make pin-table`` from the LEF views of the layout "Fifth layout".
+Made by ``make pin-table`` from the LEF views of the release 1.1 build (the seventh layout).
 The top
 routes M1 to M7 and crosses the partitions on M7 only. The partitions route
 M1 to M6. M8 and M9 carry the top's supply mesh.
@@ -367,7 +368,7 @@ states in full. Seen from the ports:
 
 The insertion below the gate to the top's port registers must stay under
 550 ps at SS so that the wake path closes; the top's latest register reads
-518.2 ps at SS in ``make check-clocks`` on the fifth layout, and the idle
+520.5 ps at SS in ``make check-clocks`` of release 1.1, and the idle
 figures are in "Analyses".
 
 Timing exceptions
@@ -501,7 +502,7 @@ absorb ("Berwick-ATTN bus plan", Port budget).
 
 .. budget slack begin
 
-Setup slack at SS and hold slack at FF in ps, mode func, of the run "Fifth layout", made by ``make analysis-figures`` from the reports of ``make check-flat-timing``.
+Setup slack at SS and hold slack at FF in ps, mode func, of the run "Release 1.1: clean-checkout sign-off of the seventh layout", made by ``make analysis-figures`` from the reports of ``make check-flat-timing``.
 
 .. list-table::
    :header-rows: 1
@@ -514,53 +515,53 @@ Setup slack at SS and hold slack at FF in ps, mode func, of the run "Fifth layou
      - ``u_part3`` (MY, north)
      - Least
    * - ``fill_*``
-     - 172.6 / 89.1
-     - 69.4 / 153.8
-     - 126.2 / 92.6
-     - 66.3 / 152.1
-     - 66.3 / 89.1
+     - 197.7 / 70.1
+     - 94.8 / 128.4
+     - 171.6 / 63.2
+     - 93.6 / 137.2
+     - 93.6 / 63.2
    * - ``qry_*``
-     - 109.7 / 108.3
-     - 84.1 / 143.3
-     - 189.6 / 83.6
-     - 109.4 / 137.3
-     - 84.1 / 83.6
+     - 140.3 / 97.1
+     - 100.5 / 129.2
+     - 209.0 / 59.4
+     - 104.7 / 109.7
+     - 100.5 / 59.4
    * - ``cmd_*``
-     - 256.1 / 78.3
-     - 148.1 / 85.0
-     - 255.4 / 77.8
-     - 118.9 / 81.2
-     - 118.9 / 77.8
+     - 265.9 / 68.8
+     - 179.6 / 65.4
+     - 286.2 / 59.1
+     - 120.1 / 67.8
+     - 120.1 / 59.1
    * - ``core_rst``
-     - 252.1 / 102.3
-     - 159.4 / 156.8
-     - 256.4 / 98.5
-     - 162.0 / 154.4
-     - 159.4 / 98.5
+     - 234.0 / 102.7
+     - 137.2 / 159.1
+     - 250.3 / 90.6
+     - 138.9 / 157.5
+     - 137.2 / 90.6
    * - ``scan_in*``
-     - 191.4 / 60.4
-     - 146.6 / 124.0
-     - 183.6 / 57.4
-     - 123.6 / 142.2
-     - 123.6 / 57.4
+     - 205.8 / 59.9
+     - 138.1 / 115.5
+     - 172.8 / 47.2
+     - 157.3 / 117.1
+     - 138.1 / 47.2
    * - ``prt_*``
-     - 276.6 / 34.9
-     - 134.9 / 61.9
-     - 213.2 / 37.4
-     - 118.1 / 51.5
-     - 118.1 / 34.9
+     - 264.2 / 20.3
+     - 139.1 / 70.3
+     - 247.7 / 34.8
+     - 164.3 / 61.0
+     - 139.1 / 20.3
    * - ``scan_out*``
-     - 258.7 / 120.5
-     - 191.1 / 183.9
-     - 303.6 / 112.3
-     - 189.4 / 189.9
-     - 189.4 / 112.3
+     - 317.1 / 86.9
+     - 219.7 / 177.4
+     - 328.0 / 89.4
+     - 209.6 / 163.0
+     - 209.6 / 86.9
 
 .. budget slack end
 
 ``core_clk`` and ``scan_en`` have no data budget. In mode ``shift`` the least
-flat slack over the whole design is 458.1 ps of setup at SS and 8.2 ps of
-hold at FF (run "Fifth layout", ``make check-flat-timing``).
+flat slack over the whole design is 415.9 ps of setup at SS and 3.9 ps of
+hold at FF (release 1.1, ``make check-flat-timing``).
 
 The Liberty views are written without derates and without the port drivers.
 The top derates the view's arcs as it derates any cell, so a derated view
@@ -578,7 +579,7 @@ leave out:
 Analyses
 --------
 
-Each figure is from the run named, on the layout "Fifth layout". Figures
+Each figure is from the run named, on the seventh layout (release 1.1). Figures
 that rest on the memories' typical-only models or on the requirements' memory
 power estimates are estimates. That covers both drop figures, both full-load
 figures, and every path through a memory. The top's sign-off also counts
@@ -587,7 +588,7 @@ top's drop is an estimate too.
 
 .. analysis figures begin
 
-Figures of the run "Fifth layout", made by ``make analysis-figures``.
+Figures of the run "Release 1.1: clean-checkout sign-off of the seventh layout", made by ``make analysis-figures``.
 
 .. list-table::
    :header-rows: 1
@@ -620,67 +621,67 @@ Figures of the run "Fifth layout", made by ``make analysis-figures``.
      - sign-off power check over the sustained window; memory power estimated
    * - Full-load power at TT
      - ``berwick_attn``
-     - 593.8 mW, of which 587.1 mW in memories and partitions, estimate
+     - 593.6 mW, of which 587.1 mW in memories and partitions, estimate
      -
      - sign-off power check over the sustained window; memory power estimated
    * - Idle against full load, standard cells at TT
      - ``attn_part``
-     - 0.9% (0.512 of 58.856 mW, worst of 4 instances)
+     - 0.9% (0.525 of 58.854 mW, worst of 4 instances)
      - 15%
      - ``make check-idle-power``, parked and sustained windows of the workload
    * - Idle against full load, standard cells at TT
      - ``berwick_attn``
-     - 10.8% (0.770 of 7.122 mW)
+     - 11.1% (0.759 of 6.823 mW)
      - 15%
      - ``make check-idle-power``, parked and sustained windows of the workload
    * - SLVT share of cells
      - ``attn_part``
-     - 12.3% of 123,365
+     - 13.1% of 116,948
      - 35%
      - ``make check-vt`` on the final netlist
    * - SLVT share of cells
      - ``berwick_attn``
-     - 12.6% of 49,209
+     - 17.9% of 45,795
      - 35%
      - ``make check-vt`` on the final netlist
    * - Clock insertion, ``core_clk``
      - ``attn_part``
-     - 287.4 ps at SS, 226.2 at TT, 194.0 at FF (mean of the registers)
+     - 286.5 ps at SS, 225.4 at TT, 193.2 at FF (mean of the registers)
      -
      - sign-off clock check
    * - Skew at the port registers
      - ``attn_part``
-     - 11.1 ps at SS and 17.9 ps at FF from the mean; 17.3 ps in sign-off at FF
+     - 10.0 ps at SS and 17.6 ps at FF from the mean; 17.0 ps in sign-off at FF
      - 30 ps; 37.0 ps in sign-off
      - ``make check-clocks``, sign-off clock check
    * - Clock insertion, ``core_clk``
      - ``berwick_attn``
-     - 517.6 ps at SS, 412.1 at TT, 356.3 at FF (mean of the top's registers)
+     - 520.5 ps at SS, 413.1 at TT, 356.5 at FF (mean of the top's registers)
      -
      - sign-off clock check
    * - Skew at the port registers
      - ``berwick_attn``
-     - 7.0 ps in sign-off at FF; registers facing a partition within 14.4 ps (SS) and 11.2 ps (FF) of its insertion
+     - 15.6 ps in sign-off at FF; registers facing a partition within 14.4 ps (SS) and 20.4 ps (FF) of its insertion
      - 37.0 ps; 30 ps
      - sign-off clock check, ``make check-clocks``
    * - Clock insertion, ``hclk``
      - ``berwick_attn``
-     - 133.3 ps at SS, 99.6 at TT, 82.0 at FF
+     - 132.5 ps at SS, 98.8 at TT, 81.3 at FF
      -
      - sign-off clock check
    * - Partition clock pins
      - ``berwick_attn``
-     - reached at 219.8 to 220.8 ps (SS) and 151.8 to 155.5 ps (FF); the partition's view adds 284.1 ps (SS) and 192.0 ps (FF) to its registers
+     - reached at 225.5 to 239.8 ps (SS) and 159.2 to 168.1 ps (FF); the partition's view adds 279.3 ps (SS) and 189.8 ps (FF) to its registers
      -
      - ``make check-clocks``, the view's clock tree paths at the pin's slew
    * - Utilization
      - ``attn_part``
-     - 52.1% of the core less macros, 65.5% with memories
+     - 51.2% of the core less macros, 64.8% with memories
      - 72% (placement density)
      - ``make check-clocks``, from the routed database
    * - Utilization
      - ``berwick_attn``
-     - 18.6% of the core less macros, 86.7% with partitions and memory
+     - 18.2% of the core less macros, 86.6% with partitions and memory
      - 65% (placement density)
      - ``make check-clocks``, from the routed database
 
@@ -699,14 +700,17 @@ What was not checked
   from the constraints.
 - Crosstalk was not analyzed at either level or in flat timing.
 - The DRC deck judges a sample of windows on each run: 115 of the
-  partition's 575 and 541 of the top's 2,703 in the last whole runs.
+  partition's 575 and 541 of the top's 2,703 in the whole runs of
+  release 1.1.
 - The memories' layout is absent from the GDS, and their timing rests on a
   typical view.
 - Electromigration of the supply straps was not analyzed.
 - In mode ``shift`` flat timing holds the clock gates' test enables at 0,
   because the analyzer passes no clock through a gate whose test enable is
   held at 1.
-- The top's mutation score is 80% (24 of 30) against 85% (open). The six
-  survivors change no port in any run the bench can make: four memory
-  wrappers' read-capture enables, bit 19 of the ``STEPS`` count, and a term
-  of the park controller that its idle input already holds.
+- The top's mutation score is 83% (25 of 30) against 85% (open) in
+  release 1.1. The five survivors change no port in any run the bench can
+  make: four memory wrappers' read-capture enables and bit 19 of the
+  ``STEPS`` count. A sixth, a term of the park controller that its idle
+  input already holds, is proved equivalent in some runs and not in others
+  (24 of 30 then).

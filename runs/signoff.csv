@@ -21,16 +21,16 @@ berwick_attn,bench_busy_start_ns,4349
 berwick_attn,bench_idle_end_ns,18427
 berwick_attn,bench_idle_start_ns,17540
 berwick_attn,bench_tile_cycles,4096
-berwick_attn,cell_area_um2,7597.59
+berwick_attn,cell_area_um2,7574.38
 berwick_attn,core_area_um2,35027
 berwick_attn,die_area_um2,263455
 berwick_attn,excepted_endpoints,488
 berwick_attn,exceptions,8
-berwick_attn,hold_slack_ns,0.002824
+berwick_attn,hold_slack_ns,0.004377
 berwick_attn,max_delays_ns,0.7407
 berwick_attn,period_ns,0.7407
-berwick_attn,power_mw,593.587
-berwick_attn,setup_slack_ns,0.013219
+berwick_attn,power_mw,593.57
+berwick_attn,setup_slack_ns,0.007271
 berwick_attn,synth_cells,36870
 berwick_attn,timed_endpoints,57112
-berwick_attn,wire_length_um,732421
+berwick_attn,wire_length_um,732681
