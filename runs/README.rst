@@ -660,3 +660,29 @@ Cells exclude taps and fill.
      - 45,795
      - 1,736
      - Seventh layout: partition clock pins balanced
+   * - Release 1.1, partition (clean checkout)
+     - 8b8a6ce
+     - attn_part
+     - SIGNOFF PASS
+     - +24.4
+     - 0
+     - +6.4
+     -
+     - 0
+     - 53,761
+     - 116,948
+     - 4,572
+     - Release 1.1: clean-checkout sign-off of the seventh layout
+   * - Release 1.1, top (clean checkout)
+     - 8b8a6ce
+     - berwick_attn
+     - SIGNOFF OPEN (mutants, 25 of 30)
+     - +7.3
+     - 0
+     - +4.4
+     -
+     - 0
+     - 263,455
+     - 45,795
+     - 1,736
+     - Release 1.1: clean-checkout sign-off of the seventh layout
