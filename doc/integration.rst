@@ -701,7 +701,9 @@ What was not checked
 - Crosstalk was not analyzed at either level or in flat timing.
 - The DRC deck judges a sample of windows on each run: 115 of the
   partition's 575 and 541 of the top's 2,703 in the whole runs of
-  release 1.1.
+  release 1.1, and as many again in a second draw on the same GDS
+  (``--seed 2``), which passed too. Most windows of the top were judged by
+  neither draw.
 - The memories' layout is absent from the GDS, and their timing rests on a
   typical view.
 - Electromigration of the supply straps was not analyzed.

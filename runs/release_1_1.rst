@@ -128,8 +128,30 @@ Second draw of the DRC windows
 ------------------------------
 
 The deck judges a sample of windows on each run (115 of the partition's 575
-and 541 of the top's 2,703 here). A second draw on the same GDS files,
-``signoff run signoff/NAME.toml --only drc --seed 2``, is given below.
+and 541 of the top's 2,703 above). A second draw on the same GDS files,
+``signoff run signoff/NAME.toml --only drc --seed 2 -j 6``, both levels side
+by side from 02:15 UTC, passed at both levels:
+
+::
+
+   PASS  drc          3 of 3 items passed, 823 s
+           note: the deck ran on 115 of the die's 575 windows; --seed draws others
+           note: 95932 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 4618 s
+           note: the deck ran on 541 of the die's 2703 windows; --seed draws others
+           note: 624490 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The first block is the partition's, the second the top's. The counts of
+stock markers differ from the first draw's (95,023 and 638,224), so the
+windows differ; how far the two draws overlap is not reported.
+
+CI dry run
+----------
+
+``.ci/run`` on a clean clone of commit 10115e2, with an empty HOME, ran
+from 02:43 to 03:16 UTC
+(1,978 s) and exited 0. Its mutation check of the top caught 25 of 30, open
+and listed in signoff/pending.
 
 Not in this release
 -------------------
