@@ -46,6 +46,7 @@
       "rtl/top/fill_tracker.sv",
       "rtl/top/fp32_reciprocal.sv",
       "rtl/top/length_receiver.sv",
+      "rtl/top/park_controller.sv",
       "rtl/top/query_loader.sv",
       "rtl/top/query_quantizer.sv",
       "rtl/top/query_station.sv",
