@@ -117,9 +117,10 @@ POWER_ANALYZE = sta -no_init -no_splash -threads 1 -exit
 # path's) would otherwise leave half the top's nets unknown over the
 # sustained window, and an unknown net records no toggles. Two simulations
 # run side by side, with two threads each.
+POWER_PLUSARGS ?=
 POWER_SIMULATE = $(SIMULATE) -nospecify -initreg random:1 --threads 2 --build-threads 2 --top berwick_attn_tb \
 	$(CELL_MODELS) $(POWER)/thresholds.v $(MACRO_MODELS) $(POWER_NETLISTS) \
-	model/attn_model_pkg.sv tb/berwick_attn_tb.sv +test=workload +seed=1
+	model/attn_model_pkg.sv tb/berwick_attn_tb.sv +test=workload +seed=1 $(POWER_PLUSARGS)
 
 .PHONY: check-idle-power power-results
 check-idle-power:
