@@ -403,7 +403,9 @@ ECO_VIEWS = $(VIEWS)/berwick_attn_park_disable
 .PHONY: eco eco-views signoff-park_disable
 eco: $(ECO_RESULTS)/6_final.gds eco-views
 
-# the patched copy, and a design file with paths from the project's root
+# The patched copy, and a design file with paths from the project's root.
+# The copy's files are dated back, so that make in the copy takes every
+# level built here as current and never rebuilds one of them.
 $(ECO)/design.json: $(ECO_PATCHES) $(TOP_RTL) design.json flow/scripts/prefix_design.py $(wildcard tb/* tests/*/*)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -411,6 +413,7 @@ $(ECO)/design.json: $(ECO_PATCHES) $(TOP_RTL) design.json flow/scripts/prefix_de
 	for patch in $(ECO_PATCHES); do \
 		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	find $(ECO_SRC) -exec touch -h -d 2000-01-01 {} +
 	flow/scripts/prefix_design.py design.json build/eco/park_disable/src > $@
 
 # the reference netlist
@@ -480,6 +483,13 @@ eco-checks: eco
 eco-checks-released:
 	$(ECO_CHECK) -k -j1 $(ECO_OWN_CHECKS)
 
+# with the bit at 1 the engine never parks, so the idle figure is given
+# and not held to the limit
+ECO_DISABLED_POWER = $(ECO_SRC)/build/power_disabled
 eco-checks-disabled:
-	$(ECO_CHECK) -k -j1 check-latency-final check-idle-power LATENCY_PLUSARGS=+park_disable POWER_PLUSARGS=+park_disable \
-		LATENCY_FINAL=$(ECO_SRC)/build/latency_final_disabled POWER=$(ECO_SRC)/build/power_disabled
+	$(ECO_CHECK) -k check-latency-final LATENCY_PLUSARGS=+park_disable LATENCY_FINAL=$(ECO_SRC)/build/latency_final_disabled; \
+	status=$$?; \
+	$(ECO_CHECK) -j4 power-results POWER_PLUSARGS=+park_disable POWER=$(ECO_DISABLED_POWER) || status=1; \
+	tests/power/idle_power.py figures $(ECO_DISABLED_POWER)/berwick_attn.txt \
+		$(addprefix $(ECO_DISABLED_POWER)/,$(addsuffix .txt,$(PARTITIONS))) > $(ECO_DISABLED_POWER)/table.txt || status=1; \
+	cat $(ECO_DISABLED_POWER)/table.txt; exit $$status

@@ -66,7 +66,7 @@ def read_results(paths):
     return results
 
 
-def print_table(arguments):
+def print_table(arguments, judged=True):
     results = read_results(arguments)
     failed = False
     print(f"{'level':<13} {'instance':<13} {'idle mW':>9} {'full mW':>9} {'ratio':>7} {'limit':>6}")
@@ -82,8 +82,8 @@ def print_table(arguments):
             failed = True
             continue
         ratio = idle[0] / busy[0]
-        verdict = "FAIL" if ratio > LIMIT else "pass"
-        failed |= ratio > LIMIT
+        verdict = ("FAIL" if ratio > LIMIT else "pass") if judged else "not judged"
+        failed |= judged and ratio > LIMIT
         print(f"{level:<13} {instance:<13} {idle[0]:>9.3f} {busy[0]:>9.3f} {ratio:>7.1%} {LIMIT:>6.0%}   {verdict}")
     print()
     print(f"{'idle split (mW)':<27} {'clock tree':>10} {'always-on':>10} {'hclk':>10} {'leakage':>10} {'other':>10}")
@@ -94,14 +94,20 @@ def print_table(arguments):
         clock, always_on, hclk, leakage = idle[3]
         other = idle[0] - clock - always_on - hclk - leakage
         print(f"{level + ' ' + instance:<27} {clock:>10.3f} {always_on:>10.3f} {hclk:>10.3f} {leakage:>10.3f} {other:>10.3f}")
-    print("idle power: " + ("FAIL" if failed else "PASS"))
+    print("idle power: " + ("FAIL" if failed else "PASS" if judged else "figures only"))
     return 1 if failed else 0
 
 
+# the same table for a run that the limit does not apply to, such as one with
+# parking disabled; a missing result still fails
+def print_figures(arguments):
+    return print_table(arguments, judged=False)
+
+
 def main(arguments):
-    commands = {"windows": print_windows, "table": print_table}
+    commands = {"windows": print_windows, "table": print_table, "figures": print_figures}
     if not arguments or arguments[0] not in commands:
-        raise Failure("usage: idle_power.py windows LOG | table RESULT...")
+        raise Failure("usage: idle_power.py windows LOG | table RESULT... | figures RESULT...")
     return commands[arguments[0]](arguments[1:])
 
 
