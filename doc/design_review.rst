@@ -7,7 +7,10 @@ round of cases on the plan followed. Each finding below held for the plan as
 it then stood. The fix is in "Berwick-ATTN specification" or "Berwick-ATTN
 interface", and the bench run named covers it. Gating ``core_clk`` at its root
 for parking, after the top parked at 51.7% of its full-load power against the
-15% limit, was reviewed in the same way, and its cases are P1 to P6.
+15% limit, was reviewed in the same way, and its cases are P1 to P6. The
+register bit that keeps ``core_clk`` running, made as an ECO on release 1.1's
+top for release 1.2, was reviewed in the same way, and its cases are E1 to
+E4.
 Bench runs are selected by the plusargs listed in design.json.
 
 .. list-table::
@@ -209,3 +212,53 @@ Bench runs are selected by the plusargs listed in design.json.
      - Bench run ``+test=park_wake`` (tests ``park_wake_fill`` and ``park_wake_query``): a beat in the first cycle
        after the gate closes. Test ``park_wake_length`` of the same run: a ``STEP_LEN`` write wakes
        the engine
+   * - E1
+     - The three new flops were plain flops outside the chains. A
+       synchronizer output stuck at 1 keeps the engine from parking, one stuck
+       at 0 removes the fallback, and no scan pattern reaches either.
+     - serious
+     - The new flops are scan flops stitched between their nearest
+       neighbours on the same clock branch: the register bit on chain 19, the
+       synchronizer's flops on chain 17 between the park controller's count
+       flops. No chain ends on the first stage.
+     - Scan shift simulation through every chain of the ECO's netlist
+       (``make eco-checks``): 20 chains pass, chain 17 grew from 4,026 to
+       4,028 flops and chain 19 from 132 to 133
+   * - E2
+     - Copying whole fan-in cones of the changed registers and outputs into
+       the database would count the idle count's, read bit 0's and the gate
+       enable's cones as new, with their hold buffers, past the 100-cell
+       target, and would move the wake path that the clock plan budgets.
+     - serious
+     - The ECO edits only where the change enters: the register flop and its
+       write decode, the synchronizer, one term into the quiet term, one into
+       the sequencer's idle clear and one into read bit 0. The gate enable's
+       level is untouched. The result is proved equal to the patched RTL.
+     - The ECO's ``[frozen]`` figures (18 cells added, none moved, resized or
+       removed), its equivalence checks, and the clock check of the park
+       gate's enable and the pin registers
+   * - E3
+     - No event refreshed ``STATUS.PARKED`` after a wake by the bit alone, the
+       first wake source with no traffic, so STATUS could report parked while
+       the clock runs, also when the bit arrives after a parked snapshot was
+       taken and before the gate closed.
+     - minor
+     - The bit holds the sequencer's quiet count at zero and clears its
+       parked state, so the status handshake runs on. ``PARKED`` reads 0
+       within 16 ``hclk`` cycles of the end of the ``CONTROL`` write.
+     - Bench run ``+test=park``: the bit set while parked with no traffic
+       (gate open under the park probes, ``PARKED`` at 0 within 7 cycles).
+       Run ``+test=park_wake``: 49 writes landing while parked, after the
+       parked snapshot, in the idle count and as the gate closes (worst 9
+       cycles)
+   * - E4
+     - An AHB reset alone clears the bit and allows parking at once, before
+       software can write it again.
+     - minor
+     - Kept, since the register belongs to the ``hclk`` domain. The
+       interface states that software writes ``CONTROL`` again after an AHB
+       reset.
+     - Bench run ``+test=ahb_reset``: AHB reset with the bit set in mid-step,
+       ``CONTROL`` at 0 after release and the engine parked after the step,
+       and a ``CONTROL`` write and read in the first cycles after release.
+       Run ``+test=park_reset``: the same while parked

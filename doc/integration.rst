@@ -366,6 +366,15 @@ states in full. Seen from the ports:
   synchronizers of the core's requests run on the ungated clock, and
   ``ahb_hresetn`` forces every ``hclk`` gate on.
 
+Release 1.2 adds ``CONTROL.PARK_DISABLE`` at 0x018 (see "Berwick-ATTN
+interface", Parking), which keeps the clock running while it is 1, as a
+fallback should parking misbehave in the chip and for stretches in which the
+fabric knows that steps follow back to back. With the bit at 1 every latency
+bound holds unchanged. An ``ahb_hresetn`` clears the bit and allows parking
+again at once, so software that relies on it must write ``CONTROL`` again
+after every AHB reset. A ``core_rst_n`` leaves it as it is. The always-on
+group grows by the bit's two synchronizer flops, to 26.
+
 The insertion below the gate to the top's port registers must stay under
 550 ps at SS so that the wake path closes; the top's latest register reads
 520.5 ps at SS in ``make check-clocks`` of release 1.1, and the idle

@@ -283,6 +283,12 @@ same cycle.
      - 0
      - [15:0] FILL_LAST, [31:16] QUERY_LAST: counts of misplaced
        ``fill_last`` and ``query_last``, held at the maximum
+   * - 0x018
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] PARK_DISABLE: the engine never parks while it is 1 (release 1.2,
+       park-disable ECO); other bits read 0 and ignore writes
 
 ``STEP_LEN`` moves to ``core_clk`` by a four-phase request and acknowledge
 handshake. ``LEN_PENDING`` reads 1 from the write until the handshake has
@@ -348,6 +354,24 @@ An ``ahb_hresetn`` while parked clears the snapshot fields to 0. In the first
 a read whose address phase is in that cycle returns ``STATUS.PARKED`` at 1,
 the held ``STEPS``, ``BEATS`` and ``ERRORS``, and ``STEP_LEN`` at 0. The core
 wakes for this handshake only, and parks again.
+
+``CONTROL.PARK_DISABLE`` keeps the clock running. The bit takes effect in
+the park controller two or three ``core_clk`` cycles after the end of the
+write's data phase. While it is 1 the engine does not park, and every port
+behaves as when running, with the latencies of "Fill", "Query" and the
+specification's latency table. A write that sets it while the engine is
+parked wakes the engine with no other traffic, and ``STATUS.PARKED`` reads 0
+for every read whose address phase begins 16 ``hclk`` cycles or more after
+the end of the write's data phase. The same holds when the bit arrives after
+a snapshot with ``PARKED`` set was taken but before the clock stopped.
+Clearing the bit lets the engine park after the usual idle time, so
+``STATUS.PARKED`` reads 1 again, but not for a read whose address phase
+begins within 8 ``hclk`` cycles of the end of the write's data phase.
+
+An ``ahb_hresetn`` returns ``PARK_DISABLE`` to 0, so the engine may park
+again at once. Software that relies on the bit must write ``CONTROL`` again
+after an AHB reset. A ``core_rst_n`` leaves the register unchanged, and an
+engine with the bit at 1 does not park after the core reset either.
 
 ``scan_en`` opens the clock for shift whether or not the engine is parked.
 The state after shift is not defined, and a core reset must follow it.

@@ -516,8 +516,11 @@ a small always-on group:
    * - Query pin register: valid, and the group state that counts beats and
        drives ``query_ready``
      - 11
+   * - Synchronizer of ``CONTROL.PARK_DISABLE`` ``u_park_disable_sync``
+       (release 1.2)
+     - 2
 
-That is 24 free-running flops. The pin registers' data flops (513 for fill,
+That is 26 free-running flops (24 before release 1.2). The pin registers' data flops (513 for fill,
 263 for query) are clocked through gates of their own that open only in a
 cycle with a valid, so they take no clock while parked. The query group
 state is in the group because it must count a beat on the edge that samples
@@ -530,11 +533,31 @@ empty with nothing reserved, the fill tracker has no credit due, its credit
 register low and no tile to promise, the length handshake is at rest, and
 the status handshake is at rest on a snapshot that the ``hclk`` side has
 taken with ``PARKED`` set. A length that waits for a free buffer leaves its
-handshake at rest. The park controller closes the gate once the engine has
+handshake at rest. From release 1.2 the synchronized ``CONTROL.PARK_DISABLE``
+bit must also be 0. The park controller closes the gate once the engine has
 been idle for 8 consecutive cycles. That is longer than a PARK command takes
 from the sequencer to the partitions' clock enables, so the partitions stop
 their own clocks before the root stops. The sequencer's ``parked`` state and
 its PARK command are unchanged.
+
+The park-disable bit (release 1.2, made as an ECO on the released top) is
+loaded on the free ``hclk`` in the write's data phase and reaches the
+``core_clk`` side through a two-flop synchronizer on the free branch beside
+the park controller. Its synchronized copy enters the controller's quiet
+term, ahead of the idle count and the controller's register, so the gate
+opens at the next edge and stays open while the bit is 1. The gate level
+from the controller's register and the pin registers' valids to the gate's
+enable is unchanged, and so is the wake path's clock budget below. The same
+copy holds the sequencer's quiet count at zero and clears its ``parked``
+state, as activity does. No PARK command is then sent, the idle condition
+fails, and the status handshake runs on with snapshots that show ``PARKED``
+at 0. From the end of the write's data phase, the synchronizer takes up to
+three ``core_clk`` edges, the gate one more, the sequencer's ``parked`` and
+the core's request one edge each, and each of the two handshake crossings
+up to three edges of its destination clock and one more to act. With the
+specified clocks a snapshot with ``PARKED`` at 0 is taken within 16 ``hclk``
+cycles. Clearing the bit lets the sequencer count its 15 quiet cycles and the
+controller its 8 idle cycles again.
 
 The gate opens on any of these:
 
@@ -546,6 +569,7 @@ The gate opens on any of these:
   how the ``hclk`` side asks for the snapshot again
 - the two-flop synchronized copy of the core reset, and the controller's own
   reset from it
+- the synchronized park-disable bit (release 1.2)
 - ``scan_en``, the gate's test enable
 
 The reset synchronizer's output is never used to open the gate, because it
