@@ -237,10 +237,11 @@ IR_TOP_REPORT ?= build/signoff/berwick_attn/report.json
 IR_CASES = tests/cases/ir_sum
 
 # the figures that the sign-off command's record check compares against,
-# from both levels' whole runs
+# from both levels' and the ECO's whole runs
 .PHONY: record-figures
 record-figures:
-	flow/scripts/record_figures.py runs/signoff.csv attn_part=$(IR_PART_REPORT) berwick_attn=$(IR_TOP_REPORT)
+	flow/scripts/record_figures.py runs/signoff.csv attn_part=$(IR_PART_REPORT) berwick_attn=$(IR_TOP_REPORT) \
+		berwick_attn-park_disable=$(ECO_REPORT)
 
 .PHONY: check-ir-sum test-ir-sum
 check-ir-sum:
