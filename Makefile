@@ -11,6 +11,11 @@ TOP = $(BUILD)/berwick_attn
 PART_RESULTS = $(PART)/results/asap7/attn_part/base
 TOP_RESULTS = $(TOP)/results/asap7/berwick_attn/base
 
+# the park-disable ECO's patched copy and its results, a variant of the top
+ECO = $(CURDIR)/build/eco/park_disable
+ECO_SRC = $(ECO)/src
+ECO_RESULTS = $(TOP)/results/asap7/berwick_attn/park_disable
+
 # the partition's abstract is written from its routed database and its parasitics
 ABSTRACT_STAGE ?= 6_final
 PART_VIEWS = $(PART)/views/attn_part.lef \
@@ -393,9 +398,6 @@ $(addprefix check-views-,$(VIEW_CHECKS)): check-views-%:
 # benches and own checks judge the result. The stage edits the released
 # top's final database, and the flow's final report and stream-out write
 # the ECO's netlist, parasitics, DEF and GDS as a variant of the top.
-ECO = $(CURDIR)/build/eco/park_disable
-ECO_SRC = $(ECO)/src
-ECO_RESULTS = $(TOP)/results/asap7/berwick_attn/park_disable
 ECO_PATCHES = eco/park_disable/rtl.patch eco/park_disable/bench.patch
 ECO_COPIED = Makefile tools tests tb rtl model constraints flow design.json designs signoff
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
