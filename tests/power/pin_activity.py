@@ -97,11 +97,11 @@ def read_netlist(path):
             raise Failure(f"{path}: instance name the analyzer cannot read: {instance}")
         pins = []
         for pin, net in PIN.findall(connections):
-            net = net.strip()
+            net = net.strip().lstrip("\\")
             if not net:
                 continue
             if net.startswith("{"):
-                bits = [bit.strip() for bit in net.strip("{}").split(",")]
+                bits = [bit.strip().lstrip("\\") for bit in net.strip("{}").split(",")]
                 width = len(bits)
                 pins += [(f"{pin}[{width - 1 - index}]", bit) for index, bit in enumerate(bits)]
             else:
