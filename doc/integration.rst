@@ -63,6 +63,16 @@ fails on a constraint that matches nothing and on negative slack. In the
 record "Hand-off views" every read passed, with setup and hold within
 0.1 ps of the flow's own figures at the top.
 
+Release 1.2's top is release 1.1's with the park-disable ECO. ``make eco``
+writes its views into build/views/berwick_attn_park_disable/ under the same
+names, from the ECO's final database (``make views`` still writes release
+1.1's). The ECO changes no port, pin shape, pin order or outline of the top,
+and no placed cell of release 1.1 moves; the sign-off command's ``[frozen]``
+check compares the two. Its new register file flop, synchronizer and 15
+gates sit beside the register file and the park controller, and no path
+that reaches a port changes but read data bit 0, which gains one AO21 ahead
+of its output buffer. The partition and its views are release 1.1's.
+
 The memories have no layout in the kit. Their cells in both GDS files are
 empty, and the real macros' layout must be merged before tape-out. Their
 timing models have a typical view only, which every corner uses.
