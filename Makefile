@@ -170,7 +170,7 @@ signoff:
 	$(MAKE) -k -j2 signoff-top-and-checks || status=1; \
 	$(MAKE) check-ir-sum || status=1; \
 	$(MAKE) -k -j2 signoff-park_disable eco-checks || status=1; \
-	$(MAKE) check-ir-sum IR_TOP_REPORT=$(ECO_REPORT) || status=1; \
+	$(MAKE) check-ir-sum IR_TOP_NAME=berwick_attn-park_disable IR_TOP_REPORT=$(ECO_REPORT) || status=1; \
 	exit $$status
 
 signoff-top-and-checks: signoff-berwick_attn own-checks
@@ -239,6 +239,7 @@ check-flow-attn_part check-flow-berwick_attn: check-flow-%:
 # static drop of both levels, added per rail against the whole 3%
 IR_PART_REPORT ?= build/signoff/attn_part/report.json
 IR_TOP_REPORT ?= build/signoff/berwick_attn/report.json
+IR_TOP_NAME ?= berwick_attn
 IR_CASES = tests/cases/ir_sum
 
 # the figures that the sign-off command's record check compares against,
@@ -250,7 +251,7 @@ record-figures:
 
 .PHONY: check-ir-sum test-ir-sum
 check-ir-sum:
-	tests/ir/ir_sum.py attn_part $(IR_PART_REPORT) berwick_attn $(IR_TOP_REPORT)
+	tests/ir/ir_sum.py attn_part $(IR_PART_REPORT) $(IR_TOP_NAME) $(IR_TOP_REPORT)
 
 # the sum on reports written by hand: the first pair passes, and each top
 # report after it, a missing one too, must fail, as must a swapped pair
