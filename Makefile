@@ -11,11 +11,6 @@ TOP = $(BUILD)/berwick_attn
 PART_RESULTS = $(PART)/results/asap7/attn_part/base
 TOP_RESULTS = $(TOP)/results/asap7/berwick_attn/base
 
-# the park-disable ECO's patched copy and its results, a variant of the top
-ECO = $(CURDIR)/build/eco/park_disable
-ECO_SRC = $(ECO)/src
-ECO_RESULTS = $(TOP)/results/asap7/berwick_attn/park_disable
-
 # the partition's abstract is written from its routed database and its parasitics
 ABSTRACT_STAGE ?= 6_final
 PART_VIEWS = $(PART)/views/attn_part.lef \
@@ -118,14 +113,13 @@ clean:
 # signoff/pending fails the run.
 CI = build/ci
 
-.PHONY: ci ci-function ci-function-attn_part ci-function-berwick_attn ci-function-park_disable ci-latency ci-probes ci-layout ci-layout-serial
+.PHONY: ci ci-function ci-function-attn_part ci-function-berwick_attn ci-latency ci-probes ci-layout ci-layout-serial
 ci:
-	$(MAKE) $(ECO)/design.json
 	$(MAKE) -j3 ci-function ci-latency ci-probes ci-layout-serial
 
 # one sign-off run at a time: two at once clash over their working files
 ci-function:
-	$(MAKE) -j1 ci-function-attn_part ci-function-berwick_attn ci-function-park_disable
+	$(MAKE) -j1 ci-function-attn_part ci-function-berwick_attn
 
 # the layout's stages follow each other, and the top's synthesis needs the
 # partition's views
@@ -138,11 +132,6 @@ ci-function-attn_part:
 ci-function-berwick_attn:
 	signoff run signoff/berwick_attn.toml --only lock,design,bench,mutants,coverage -j 5 --out $(CI)/berwick_attn
 
-# the ECO's configuration on the patched copy; its mutants and the rest stay
-# for make signoff
-ci-function-park_disable: $(ECO)/design.json
-	signoff run signoff/berwick_attn_park_disable.toml --only lock,design,bench -j 5 --out $(CI)/park_disable
-
 # ci-latency and ci-probes, in tools/checks.mk, build the latency bench and the
 # bench with the probes that read or set state inside the RTL, which sign-off's
 # bench may not reach, and run them
@@ -152,7 +141,6 @@ ci-layout: gds abstract $(PART)/placed.def $(TOP)/placed.def
 	signoff run signoff/berwick_attn.toml --early $(TOP)/placed.def -j 4 --out $(CI)/early_berwick_attn
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow check-equivalence check-scan check-reset check-latency-final
-	$(MAKE) eco
 
 # Sign-off: both levels from a clean checkout to GDS, the sign-off command on
 # each, one whole run at a time, and the project's own checks beside the
@@ -169,8 +157,6 @@ signoff:
 	$(MAKE) -k signoff-attn_part; status=$$?; \
 	$(MAKE) -k -j2 signoff-top-and-checks || status=1; \
 	$(MAKE) check-ir-sum || status=1; \
-	$(MAKE) -k -j2 signoff-park_disable eco-checks || status=1; \
-	$(MAKE) check-ir-sum IR_TOP_NAME=berwick_attn-park_disable IR_TOP_REPORT=$(ECO_REPORT) || status=1; \
 	exit $$status
 
 signoff-top-and-checks: signoff-berwick_attn own-checks
@@ -243,11 +229,10 @@ IR_TOP_NAME ?= berwick_attn
 IR_CASES = tests/cases/ir_sum
 
 # the figures that the sign-off command's record check compares against,
-# from both levels' and the ECO's whole runs
+# from both levels' whole runs
 .PHONY: record-figures
 record-figures:
-	flow/scripts/record_figures.py runs/signoff.csv attn_part=$(IR_PART_REPORT) berwick_attn=$(IR_TOP_REPORT) \
-		berwick_attn-park_disable=$(ECO_REPORT)
+	flow/scripts/record_figures.py runs/signoff.csv attn_part=$(IR_PART_REPORT) berwick_attn=$(IR_TOP_REPORT)
 
 .PHONY: check-ir-sum test-ir-sum
 check-ir-sum:
@@ -392,108 +377,3 @@ $(addprefix check-views-,$(VIEW_CHECKS)): check-views-%:
 	status=$$?; grep "^views " $(VIEWS)/check_$*.log; \
 	if grep "^Warning.*\.sdc" $(VIEWS)/check_$*.log; then echo "views $*: FAIL, constraints that match nothing"; exit 1; fi; \
 	test $$status -eq 0 && grep -q "^views .*: PASS$$" $(VIEWS)/check_$*.log
-
-# Park-disable ECO on the released top. The frozen design's RTL, scripts
-# and databases stay as they are; the patches are applied to a copy of the
-# project under build/, whose RTL gives the reference netlist and whose
-# benches and own checks judge the result. The stage edits the released
-# top's final database, and the flow's final report and stream-out write
-# the ECO's netlist, parasitics, DEF and GDS as a variant of the top.
-ECO_PATCHES = eco/park_disable/rtl.patch eco/park_disable/bench.patch
-ECO_COPIED = Makefile tools tests tb rtl model constraints flow design.json designs signoff
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-ECO_VIEWS = $(VIEWS)/berwick_attn_park_disable
-
-.PHONY: eco eco-views signoff-park_disable
-eco: $(ECO_RESULTS)/6_final.gds eco-views
-
-# The patched copy, and a design file with paths from the project's root.
-# The copy's files are dated back, so that make in the copy takes every
-# level built here as current and never rebuilds one of them.
-$(ECO)/design.json: $(ECO_PATCHES) $(TOP_RTL) design.json flow/scripts/prefix_design.py $(wildcard tb/* tests/*/*)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	find $(ECO_SRC) -exec touch -h -d 2000-01-01 {} +
-	flow/scripts/prefix_design.py design.json build/eco/park_disable/src > $@
-
-# the reference netlist
-$(ECO)/synth/berwick_attn.v: $(ECO)/design.json constraints/berwick_attn.sdc tools/synth.tcl $(PART_VIEWS)
-	$(SYNTHESIZE) berwick_attn constraints/berwick_attn.sdc $(ECO)/synth attn_part $(PART)/views/attn_part_slow.lib -- $(ECO_RTL) \
-		> $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; false)
-
-# the stage on the released top's final database
-$(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO)/synth/berwick_attn.v eco/park_disable/park_disable.tcl
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	$(call layout,berwick_attn) FLOW_VARIANT=park_disable ECO_START=$(TOP_RESULTS)/6_final.odb ECO_REPORT=$(ECO)/eco.txt \
-		RUN_SCRIPT=$(CURDIR)/eco/park_disable/park_disable.tcl RUN_LOG_NAME_STEM=eco run > $(ECO)/eco.log 2>&1 \
-		|| (grep -v "^\[WARNING STA" $(ECO)/eco.log | tail -20; false)
-	grep -E "^(cells added|fill removed [0-9]|nets rerouted)" $(ECO)/eco.txt
-
-# netlist, parasitics, DEF and GDS with the partitions merged
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(call layout,berwick_attn) FLOW_VARIANT=park_disable do-6_report do-6_final.sdc do-gds > $(ECO)/final.log 2>&1 \
-		|| (tail -20 $(ECO)/final.log; false)
-	test -s $(ECO_RESULTS)/6_final.v -a -s $(ECO_RESULTS)/6_final.spef -a -s $(ECO_RESULTS)/6_final.def
-
-# hand-off views of the ECO'd top, as the released top's
-eco-views: $(addprefix $(ECO_VIEWS)/berwick_attn,.gds .v .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),_$(mode).sdc))
-$(ECO_VIEWS)/berwick_attn.gds: $(ECO_RESULTS)/6_final.gds flow/scripts/check_gds.py
-	mkdir -p $(@D)
-	klayout -zz -rd gds=$< -rd top=berwick_attn -rd cells="attn_part" -r flow/scripts/check_gds.py > $@.log 2>&1 || (cat $@.log; false)
-	cp $< $@
-$(ECO_VIEWS)/berwick_attn.v: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.v $@
-$(ECO_VIEWS)/berwick_attn_%.spef: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.spef $@
-$(ECO_VIEWS)/berwick_attn_%.sdc: $(ECO_RESULTS)/6_final.gds constraints/berwick_attn.sdc flow/scripts/mode_sdc.tcl
-	mkdir -p $(@D)
-	$(call layout,berwick_attn) FLOW_VARIANT=park_disable MODE=$* SDC_OUT=$(CURDIR)/$@ RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl \
-		RUN_LOG_NAME_STEM=sdc_$* run > $@.log 2>&1 || (tail -20 $@.log; false)
-	test -s $@
-$(ECO_VIEWS)/berwick_attn.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/berwick_attn_$(corner).lib) &: \
-		$(ECO_RESULTS)/6_final.gds flow/scripts/abstract.tcl constraints/berwick_attn.sdc $(PART_VIEWS)
-	mkdir -p $(ECO_VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-		$(call layout,berwick_attn) FLOW_VARIANT=park_disable CORNERS=$$corner ABSTRACT_STAGE=6_final TIMING_VIEW=1 VIEWS=$(CURDIR)/$(ECO_VIEWS) \
-			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run \
-			> $(ECO_VIEWS)/abstract_$$corner.log 2>&1 || (tail -20 $(ECO_VIEWS)/abstract_$$corner.log; exit 1) || exit 1; \
-	done
-
-signoff-park_disable: eco
-	signoff run signoff/berwick_attn_park_disable.toml -j $(SIGNOFF_JOBS)
-
-# The project's own checks on the ECO'd top, run in the patched copy with
-# its benches and RTL, on the released partition and the ECO's netlist:
-# latency and idle power with the bit at 0 and at 1, the rest as for the
-# released top. The drop sum reads the ECO's whole sign-off run.
-ECO_REPORT = build/signoff/berwick_attn-park_disable/report.json
-ECO_CHECK = $(MAKE) -C $(ECO_SRC) BUILD=$(BUILD) TOP=$(ECO) TOP_RESULTS=$(ECO_RESULTS) POWER_TOP_RESULTS=$(ECO_RESULTS)
-ECO_OWN_CHECKS = check-scan-berwick_attn check-reset check-flat-timing check-clocks-berwick_attn-slow \
-	check-clocks-berwick_attn-fast check-equivalence-berwick_attn check-latency-final check-idle-power check-vt
-
-.PHONY: eco-checks eco-checks-released eco-checks-disabled
-eco-checks: eco
-	$(MAKE) -k eco-checks-released eco-checks-disabled
-
-eco-checks-released:
-	$(ECO_CHECK) -k -j1 $(ECO_OWN_CHECKS)
-
-# with the bit at 1 the engine never parks, so the idle figure is given
-# and not held to the limit
-ECO_DISABLED_POWER = $(ECO_SRC)/build/power_disabled
-eco-checks-disabled:
-	$(ECO_CHECK) -k check-latency-final LATENCY_PLUSARGS=+park_disable LATENCY_FINAL=$(ECO_SRC)/build/latency_final_disabled; \
-	status=$$?; \
-	$(ECO_CHECK) -j4 power-results POWER_PLUSARGS=+park_disable POWER=$(ECO_DISABLED_POWER) || status=1; \
-	tests/power/idle_power.py figures $(ECO_DISABLED_POWER)/berwick_attn.txt \
-		$(addprefix $(ECO_DISABLED_POWER)/,$(addsuffix .txt,$(PARTITIONS))) > $(ECO_DISABLED_POWER)/table.txt || status=1; \
-	cat $(ECO_DISABLED_POWER)/table.txt; exit $$status

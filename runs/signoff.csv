@@ -34,21 +34,3 @@ berwick_attn,setup_slack_ns,0.007271
 berwick_attn,synth_cells,36870
 berwick_attn,timed_endpoints,57112
 berwick_attn,wire_length_um,732681
-berwick_attn-park_disable,bench_busy_end_ns,13442
-berwick_attn-park_disable,bench_busy_start_ns,4349
-berwick_attn-park_disable,bench_idle_end_ns,18427
-berwick_attn-park_disable,bench_idle_start_ns,17540
-berwick_attn-park_disable,bench_tile_cycles,4096
-berwick_attn-park_disable,cell_area_um2,7576.89
-berwick_attn-park_disable,core_area_um2,35027
-berwick_attn-park_disable,die_area_um2,263455
-berwick_attn-park_disable,excepted_endpoints,492
-berwick_attn-park_disable,exceptions,8
-berwick_attn-park_disable,hold_slack_ns,0.004377
-berwick_attn-park_disable,max_delays_ns,0.7407
-berwick_attn-park_disable,period_ns,0.7407
-berwick_attn-park_disable,power_mw,593.575
-berwick_attn-park_disable,setup_slack_ns,0.007691
-berwick_attn-park_disable,synth_cells,37324
-berwick_attn-park_disable,timed_endpoints,57124
-berwick_attn-park_disable,wire_length_um,732906

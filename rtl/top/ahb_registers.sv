@@ -22,7 +22,8 @@ module ahb_registers (
   input  logic        snapshot_parked,
   input  logic [31:0] snapshot_steps,
   input  logic [31:0] snapshot_beats,
-  input  logic [31:0] snapshot_errors
+  input  logic [31:0] snapshot_errors,
+  output logic        park_disable
 );
 
   localparam logic [31:0] IDENTIFICATION = 32'h4257_4131;
@@ -32,6 +33,7 @@ module ahb_registers (
   localparam logic [9:0] WORD_STEPS = 10'd3;
   localparam logic [9:0] WORD_BEATS = 10'd4;
   localparam logic [9:0] WORD_ERRORS = 10'd5;
+  localparam logic [9:0] WORD_CONTROL = 10'd6;
 
   // crossings
   logic length_taken;
@@ -139,6 +141,19 @@ module ahb_registers (
     end
   end
 
+  // control, loaded in the data phase on the free hclk
+  logic control_write;
+
+  assign control_write = access_valid && access_write && !access_bad_size && access_word == WORD_CONTROL;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      park_disable <= 1'b0;
+    end else if (control_write) begin
+      park_disable <= hwdata[0];
+    end
+  end
+
   // status snapshot
   logic        status_busy;
   logic        status_parked;
@@ -199,6 +214,7 @@ module ahb_registers (
       WORD_STEPS: hrdata = status_steps;
       WORD_BEATS: hrdata = status_beats;
       WORD_ERRORS: hrdata = status_errors;
+      WORD_CONTROL: hrdata = {31'd0, park_disable};
       default: hrdata = 32'd0;
     endcase
   end

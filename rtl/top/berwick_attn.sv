@@ -43,6 +43,16 @@ module berwick_attn (
     .gated_clk   (engine_clk)
   );
 
+  // park disable, ahead of the gate
+  logic park_disable;
+  logic park_disable_synchronized;
+
+  sync_2ff u_park_disable_sync (
+    .clk (core_clk),
+    .d   (park_disable),
+    .q   (park_disable_synchronized)
+  );
+
   // core reset pipeline
   logic reset_wake;
   logic reset_synchronized;
@@ -122,7 +132,8 @@ module berwick_attn (
     .snapshot_parked    (snapshot_parked),
     .snapshot_steps     (snapshot_steps),
     .snapshot_beats     (snapshot_beats),
-    .snapshot_errors    (snapshot_errors)
+    .snapshot_errors    (snapshot_errors),
+    .park_disable       (park_disable)
   );
 
   logic        pending_valid;
@@ -473,6 +484,7 @@ module berwick_attn (
     .read_factors    (read_factors),
     .readout_done    (readout_done),
     .activity        (fill_seen || query_seen || quantize_busy),
+    .park_disable    (park_disable_synchronized),
     .busy            (busy),
     .parked          (parked)
   );
@@ -675,6 +687,7 @@ module berwick_attn (
     .query_wake  (query_seen),
     .length_wake (length_wake),
     .idle        (engine_quiet && status_settled),
+    .hold_open   (park_disable_synchronized),
     .park_open   (park_open)
   );
 

@@ -7,6 +7,7 @@ module park_controller #(
   input  logic query_wake,
   input  logic length_wake,
   input  logic idle,
+  input  logic hold_open,
   output logic park_open
 );
 
@@ -15,7 +16,7 @@ module park_controller #(
   logic                           count_full;
   logic                           open;
 
-  assign quiet = idle && !fill_wake && !query_wake && !length_wake;
+  assign quiet = idle && !fill_wake && !query_wake && !length_wake && !hold_open;
   assign count_full = count == ($clog2(IDLE_CYCLES))'(IDLE_CYCLES - 1);
 
   // idle cycles in a row

@@ -38,6 +38,7 @@ module step_sequencer (
   input  logic [127:0] read_factors,
   input  logic         readout_done,
   input  logic         activity,
+  input  logic         park_disable,
   output logic         busy,
   output logic         parked
 );
@@ -176,7 +177,7 @@ module step_sequencer (
   assign park = state == IDLE && !step_start && !parked && quiet == 4'd15 && !activity;
 
   always_ff @(posedge clk) begin
-    if (reset || activity) begin
+    if (reset || activity || park_disable) begin
       quiet <= 4'd0;
     end else if (quiet != 4'd15) begin
       quiet <= quiet + 4'd1;
@@ -184,7 +185,7 @@ module step_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (reset || activity || step_start) begin
+    if (reset || activity || step_start || park_disable) begin
       parked <= 1'b0;
     end else if (park) begin
       parked <= 1'b1;

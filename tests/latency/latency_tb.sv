@@ -354,7 +354,7 @@ module latency_tb;
     do begin
       @(negedge hclk);
       if (ahb_hresp)
-        fail("STEP_LEN write refused");
+        fail($sformatf("write to %h refused", address));
       @(posedge hclk);
     end while (!ahb_hreadyout);
   endtask
@@ -437,13 +437,96 @@ module latency_tb;
     return a > b ? a : b;
   endfunction
 
-  initial begin
-    string tighten;
+  // figures of one step: fill, last word of a side beat, credit, query, partial result
+  localparam int FIGURES = 5;
+  localparam string FIGURE_NAMES [FIGURES] = '{"fill", "fill_side_last", "credit", "query", "partial"};
+
+  task automatic measure_step(bit parked, output int figures [FIGURES]);
     int fill_figure;
     int side_last;
     int partial_figure;
+
+    ahb_write(12'h004, 32'(STEP_TOKENS));
+    if (!parked)
+      query_beat = 0;
+    measure_credit(parked);
+    if (parked)
+      wait_parked("before the fill");
+    hold = 0;
+    if (parked) begin
+      for (int i = 0; i < 20000 && tile_number < 4; i++)
+        @(posedge core_clk);
+      wait_parked("before the query group");
+      query_beat = 0;
+    end
+    for (int i = 0; i < 60000 && result_beats < QUERY_BEATS; i++)
+      @(posedge core_clk);
+    if (result_beats < QUERY_BEATS)
+      fail("step did not finish");
+
+    for (int p = 0; p < 4; p++)
+      $display("u_part%0d: fill pin to first word written: key %0d, value %0d, outlier %0d, scale %0d; to the last word of a side beat: outlier %0d, scale %0d; partial result to combine input %0d",
+        p, fill_worst[p][KEY], fill_worst[p][VALUE], fill_worst[p][OUTLIER], fill_worst[p][SCALE],
+        fill_worst[p][OUTLIER_LAST], fill_worst[p][SCALE_LAST], partial_worst[p]);
+    fill_figure = 0;
+    side_last = 0;
+    partial_figure = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (worst_of(p, KEY, VALUE) > fill_figure)
+        fill_figure = worst_of(p, KEY, VALUE);
+      if (worst_of(p, OUTLIER, SCALE) > fill_figure)
+        fill_figure = worst_of(p, OUTLIER, SCALE);
+      if (worst_of(p, OUTLIER_LAST, SCALE_LAST) > side_last)
+        side_last = worst_of(p, OUTLIER_LAST, SCALE_LAST);
+      if (partial_worst[p] > partial_figure)
+        partial_figure = partial_worst[p];
+    end
+    figures = '{fill_figure, side_last, credit_worst, query_worst, partial_figure};
+  endtask
+
+  // the next step starts from a core reset, which both sides of the links take, so that its
+  // tiles go to buffer A again
+  task automatic restart();
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    hold = 1;
+    credits = 0;
+    beat_number = 0;
+    tile_number = 0;
+    in_flight.delete();
+    pin_edge.delete();
+    query_beat = QUERY_BEATS;
+    repeat (8)
+      @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b1;
+    result_beats = 0;
+    fill_worst = '{default: 0};
+    partial_worst = '{default: 0};
+    credit_worst = 0;
+    query_worst = 0;
+    repeat (20)
+      @(posedge hclk);
+  endtask
+
+  // with PARK_DISABLE set, the park gate stays open
+  bit gate_check;
+
+`ifndef NETLIST
+  always @(posedge core_clk)
+    if (gate_check && dut.u_park_controller.park_open !== 1'b1)
+      fail("park gate closed with PARK_DISABLE set");
+`endif
+
+  initial begin
+    string tighten;
+    int figures [FIGURES];
+    int disabled [FIGURES];
+    logic [31:0] control;
     bit failed;
     bit parked;
+    bit park_disable;
 
     for (int b = 0; b < QUERY_BEATS; b++)
       for (int i = 0; i < 16; i++)
@@ -476,78 +559,61 @@ module latency_tb;
       @(posedge hclk);
 
     // +parked: every single beat, the fill and the query group each start from a parked engine
+    // +park_disable: the step is measured again with PARK_DISABLE set, and every figure must match
     parked = $test$plusargs("parked");
-    ahb_write(12'h004, 32'(STEP_TOKENS));
-    if (!parked)
-      query_beat = 0;
-    measure_credit(parked);
-    if (parked)
-      wait_parked("before the fill");
-    hold = 0;
-    if (parked) begin
-      for (int i = 0; i < 20000 && tile_number < 4; i++)
-        @(posedge core_clk);
-      wait_parked("before the query group");
-      query_beat = 0;
-    end
-    for (int i = 0; i < 60000 && result_beats < QUERY_BEATS; i++)
-      @(posedge core_clk);
-    if (result_beats < QUERY_BEATS)
-      fail("step did not finish");
+    park_disable = $test$plusargs("park_disable");
+    if (parked && park_disable)
+      fail("+parked and +park_disable exclude each other");
+    measure_step(parked, figures);
+    foreach (figures[i])
+      $display("FIGURE latency_%s %0d", FIGURE_NAMES[i], figures[i]);
 
-    // report
-    for (int p = 0; p < 4; p++)
-      $display("u_part%0d: fill pin to first word written: key %0d, value %0d, outlier %0d, scale %0d; to the last word of a side beat: outlier %0d, scale %0d; partial result to combine input %0d",
-        p, fill_worst[p][KEY], fill_worst[p][VALUE], fill_worst[p][OUTLIER], fill_worst[p][SCALE],
-        fill_worst[p][OUTLIER_LAST], fill_worst[p][SCALE_LAST], partial_worst[p]);
-    fill_figure = 0;
-    side_last = 0;
-    for (int p = 0; p < 4; p++) begin
-      if (worst_of(p, KEY, VALUE) > fill_figure)
-        fill_figure = worst_of(p, KEY, VALUE);
-      if (worst_of(p, OUTLIER, SCALE) > fill_figure)
-        fill_figure = worst_of(p, OUTLIER, SCALE);
-      if (worst_of(p, OUTLIER_LAST, SCALE_LAST) > side_last)
-        side_last = worst_of(p, OUTLIER_LAST, SCALE_LAST);
+    if (park_disable) begin
+      restart();
+      ahb_write(12'h018, 32'h1);
+      ahb_read(12'h018, control);
+      if (control !== 32'h1)
+        fail($sformatf("CONTROL reads %h after a write of 1", control));
+      repeat (8)
+        @(posedge core_clk);
+      gate_check = 1;
+      measure_step(0, disabled);
+      gate_check = 0;
+      foreach (disabled[i]) begin
+        $display("latency %s with PARK_DISABLE set %0d, without %0d", FIGURE_NAMES[i], disabled[i], figures[i]);
+        if (disabled[i] != figures[i])
+          fail($sformatf("latency %s %0d with PARK_DISABLE set, %0d without", FIGURE_NAMES[i], disabled[i], figures[i]));
+      end
     end
-    $display("FIGURE latency_fill %0d", fill_figure);
-    $display("FIGURE latency_fill_side_last %0d", side_last);
-    $display("FIGURE latency_credit %0d", credit_worst);
-    $display("FIGURE latency_query %0d", query_worst);
-    partial_figure = 0;
-    for (int p = 0; p < 4; p++)
-      if (partial_worst[p] > partial_figure)
-        partial_figure = partial_worst[p];
-    $display("FIGURE latency_partial %0d", partial_figure);
 
     // a bound set one below its figure shows that the check can fail
     if ($value$plusargs("tighten=%s", tighten)) begin
       case (tighten)
-        "fill": fill_bound = fill_figure - 1;
-        "credit": credit_bound = credit_worst - 1;
-        "query": query_bound = query_worst - 1;
-        "partial": partial_bound = partial_figure - 1;
+        "fill": fill_bound = figures[0] - 1;
+        "credit": credit_bound = figures[2] - 1;
+        "query": query_bound = figures[3] - 1;
+        "partial": partial_bound = figures[4] - 1;
         default: fail({"unknown bound ", tighten});
       endcase
       $display("bound %s tightened to one below its figure", tighten);
     end
 
-    $display("latency fill %0d, bound %0d", fill_figure, fill_bound);
-    $display("latency credit %0d, bound %0d", credit_worst, credit_bound);
-    $display("latency query %0d, bound %0d", query_worst, query_bound);
-    $display("latency partial %0d, bound %0d", partial_figure, partial_bound);
+    $display("latency fill %0d, bound %0d", figures[0], fill_bound);
+    $display("latency credit %0d, bound %0d", figures[2], credit_bound);
+    $display("latency query %0d, bound %0d", figures[3], query_bound);
+    $display("latency partial %0d, bound %0d", figures[4], partial_bound);
 
     failed = 0;
-    if (fill_figure == 0 || fill_figure > fill_bound) begin
-      $display("BENCH FAIL fill latency %0d, bound %0d", fill_figure, fill_bound);
+    if (figures[0] == 0 || figures[0] > fill_bound) begin
+      $display("BENCH FAIL fill latency %0d, bound %0d", figures[0], fill_bound);
       failed = 1;
     end
-    if (credit_worst == 0 || credit_worst > credit_bound) begin
-      $display("BENCH FAIL credit latency %0d, bound %0d", credit_worst, credit_bound);
+    if (figures[2] == 0 || figures[2] > credit_bound) begin
+      $display("BENCH FAIL credit latency %0d, bound %0d", figures[2], credit_bound);
       failed = 1;
     end
-    if (query_worst == 0 || query_worst > query_bound) begin
-      $display("BENCH FAIL query latency %0d, bound %0d", query_worst, query_bound);
+    if (figures[3] == 0 || figures[3] > query_bound) begin
+      $display("BENCH FAIL query latency %0d, bound %0d", figures[3], query_bound);
       failed = 1;
     end
     for (int p = 0; p < 4; p++)

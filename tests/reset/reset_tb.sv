@@ -10,6 +10,7 @@ module reset_tb;
   localparam logic [11:0] STEPS = 12'h00C;
   localparam logic [11:0] BEATS = 12'h010;
   localparam logic [11:0] ERRORS = 12'h014;
+  localparam logic [11:0] CONTROL = 12'h018;
 
   // every input starts unknown; data inputs stay so
   logic         core_clk = 1'b0;
@@ -101,6 +102,16 @@ module reset_tb;
     end
   end
 
+  // the park disable bit as the park controller sees it, through its synchronizer
+  always @(negedge core_clk) begin
+    if (core_acted && bus_acted) begin
+      checks++;
+      if ($isunknown(dut.u_park_controller.hold_open)) begin
+        $error("reset: at %t synchronized park disable %b", $realtime, dut.u_park_controller.hold_open);
+      end
+    end
+  end
+
   always @(negedge hclk) begin
     if (bus_acted) begin
       checks++;
@@ -163,6 +174,39 @@ module reset_tb;
     data = ahb_hrdata;
   endtask
 
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] data);
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 'x;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'bx;
+    ahb_hsize = 3'bx;
+    ahb_hwdata = data;
+    @(negedge hclk);
+    checks++;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      $error("reset: write of 0x%03h: ahb_hreadyout %b ahb_hresp %b", address, ahb_hreadyout, ahb_hresp);
+    end
+    @(posedge hclk);
+    #0.1;
+    ahb_hwdata = 'x;
+  endtask
+
+  task automatic disable_expect(input logic expected);
+    checks++;
+    if (dut.u_park_controller.hold_open !== expected) begin
+      $error("reset: at %t synchronized park disable %b, expected %b", $realtime, dut.u_park_controller.hold_open, expected);
+    end
+  endtask
+
   task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
     logic [31:0] data;
     bus_read(address, data);
@@ -179,6 +223,7 @@ module reset_tb;
     read_expect(STEPS, 32'd0, '1);
     read_expect(BEATS, 32'd0, '1);
     read_expect(ERRORS, 32'd0, '1);
+    read_expect(CONTROL, 32'd0, '1);
   endtask
 
   initial begin
@@ -211,15 +256,22 @@ module reset_tb;
     @(negedge core_clk);
     check_idle();
 
-    // each reset alone
+    @(negedge core_clk);
+    disable_expect(1'b0);
+
+    // each reset alone, the core's with park disable set, which it keeps
+    bus_write(CONTROL, 32'h1);
+    read_expect(CONTROL, 32'h1, '1);
     #0.1;
     core_rst_n = 1'b0;
     repeat (RESET_CYCLES) @(posedge core_clk);
     #0.3;
     core_rst_n = 1'b1;
+    read_expect(CONTROL, 32'h1, '1);
     repeat (SETTLE_CYCLES) @(posedge core_clk);
     @(negedge core_clk);
     check_idle();
+    disable_expect(1'b1);
 
     @(posedge hclk);
     #0.1;
@@ -231,6 +283,7 @@ module reset_tb;
     repeat (SETTLE_CYCLES) @(posedge core_clk);
     @(negedge core_clk);
     check_idle();
+    disable_expect(1'b0);
 
     $display("reset: %0d checks", checks);
     $finish;
