@@ -153,10 +153,11 @@ module attn_part
     cmd_factor_q <= cmd_factor;
   end
 
-  // partition clock: a valid or the reset starts it, PARK stops it once the partition is idle
+  // partition clock: a valid or the reset starts it, PARK stops it once the partition is idle.
+  // A valid in an input register counts as busy, because the edge that would take it is the last.
   logic part_clk;
 
-  assign stop = park_pending && !busy;
+  assign stop = park_pending && !busy && !fill_valid_q && !qry_valid_q && !cmd_valid_q;
 
   always_ff @(posedge core_clk) begin
     clock_enable <= core_rst || fill_valid || qry_valid || cmd_valid || (clock_enable && !stop);
