@@ -164,13 +164,15 @@ module berwick_attn (
   logic [15:0] query_last_errors;
   logic        engine_quiet;
   logic        status_settled;
+  logic        result_empty;
 
+  // a step stays busy, and the engine awake, until its last result beat is taken
   status_sender u_status_sender (
     .clk                (engine_clk),
     .free_clk           (core_clk),
     .reset              (reset_sequence),
     .scan_en            (scan_en),
-    .busy               (busy),
+    .busy               (busy || !result_empty),
     .parked             (parked),
     .quiet              (engine_quiet),
     .steps              (steps),
@@ -483,7 +485,7 @@ module berwick_attn (
     .read_index      (read_index),
     .read_factors    (read_factors),
     .readout_done    (readout_done),
-    .activity        (fill_seen || query_seen || quantize_busy),
+    .activity        (fill_seen || query_seen || quantize_busy || !result_empty),
     .park_disable    (park_disable_synchronized),
     .busy            (busy),
     .parked          (parked)
@@ -621,7 +623,6 @@ module berwick_attn (
   logic         push_last;
   logic         result_valid_register;
   logic         result_pop;
-  logic         result_empty;
 
   combine_unit u_combine (
     .clk           (engine_clk),
