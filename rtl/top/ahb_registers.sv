@@ -124,12 +124,21 @@ module ahb_registers (
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      length_request <= 1'b0;
       length_written <= 1'b0;
     end else if (length_accept) begin
-      length_request <= 1'b1;
       length_written <= 1'b1;
-    end else if (length_taken || core_reset) begin
+    end
+  end
+
+  // A bus reset leaves an accepted length's request up until the core takes it. Dropped, it
+  // would read as not pending while the core's acknowledge is still on its way, and that
+  // acknowledge would then end the request of the next length.
+  always_ff @(posedge hclk) begin
+    if (core_reset) begin
+      length_request <= 1'b0;
+    end else if (length_accept) begin
+      length_request <= 1'b1;
+    end else if (length_taken) begin
       length_request <= 1'b0;
     end
   end
@@ -169,7 +178,27 @@ module ahb_registers (
   logic status_clk;
 
   assign status_clear = !hresetn || core_reset;
-  assign status_take = status_ready && !status_acknowledge;
+
+  // After a reset the synchronized request can still show one that the core has since dropped,
+  // and the core reloads its snapshot as it sees the acknowledge fall. No snapshot is taken until
+  // the request has had time to pass the core's and this side's synchronizers, one cycle late
+  // in each.
+  localparam int SETTLE_CYCLES = 4;
+
+  logic [2:0] settle_count;
+  logic       settled;
+
+  assign settled = settle_count == 3'(SETTLE_CYCLES);
+
+  always_ff @(posedge hclk) begin
+    if (status_clear) begin
+      settle_count <= 3'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  assign status_take = status_ready && !status_acknowledge && settled;
 
   always_ff @(posedge hclk) begin
     if (status_clear) begin
