@@ -5,9 +5,10 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-# The flow leaves scan_en free and the views leave the port drivers out;
-# the hand-off SDC is the sign-off mode's, with both as sign-off reads them.
-unset -nocomplain ::env(SCAN_ENABLE_FREE) ::env(TIMING_VIEW)
+# The flow leaves scan_en free, widens the top's stream input hold margin and
+# leaves the port drivers out of the views. The hand-off SDC is the sign-off
+# mode's, so each of these goes back as sign-off reads it.
+unset -nocomplain ::env(SCAN_ENABLE_FREE) ::env(TIMING_VIEW) ::env(INPUT_HOLD_MARGIN)
 set ::env(SIGNOFF_MODE) $::env(MODE)
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
