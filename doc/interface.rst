@@ -140,8 +140,8 @@ begins to return credits for the step's first tile, and keeps it until the
 step's last tile has been promised; the sequencer then takes the tile counts
 from the fill tracker. Software can therefore write the length of step n + 1
 as soon as ``LEN_PENDING`` reads 0, which is early in the fill of step n. A
-write to ``STEP_LEN`` while ``LEN_PENDING`` is 1, a write of 0, or a write
-while the core is in reset gets an ERROR response and is not taken.
+write to ``STEP_LEN`` while ``LEN_PENDING`` is 1, or while the core is in
+reset, gets an ERROR response and is not taken.
 
 Fill
 ----
@@ -158,11 +158,11 @@ cycles, and a buffer released by a pass restarts the credits even when no beat
 is in flight.
 
 Slots are promised in tile order. The 296 slots of the next tile are added to
-F when its target buffer is free and the step's length is known. Tile j of a
-step goes to partition ``j mod 4``, and each partition alternates between its
-buffers A and B, starting with A after a core reset. A buffer is free when no
-unprocessed tile is in it and no pass reads it. The engine never returns a
-credit for a beat it could not store on arrival.
+F at most two cycles after its target buffer is free and the step's length is
+known. Tile j of a step goes to partition ``j mod 4``, and each partition
+alternates between its buffers A and B, starting with A after a core reset.
+A buffer is free when no unprocessed tile is in it and no pass reads it. The
+engine never returns a credit for a beat it could not store on arrival.
 
 A tile is 296 beats in eight segments of 37 beats. Segment g (0 to 7) carries
 tokens 16g to 16g + 15:
@@ -209,7 +209,8 @@ data; it increments ``ERRORS.FILL_LAST``.
 Query
 -----
 
-A group is 64 beats on ``query_valid`` and ``query_ready``. Beat b holds
+A group is 64 beats on ``query_valid`` and ``query_ready``, and
+``query_valid`` may fall before its beat is taken. Beat b holds
 elements 16(b mod 8) to 16(b mod 8) + 15 of head b div 8, element i in bits
 16i + 15 to 16i. ``query_ready`` is high while the query buffer is free: from
 the end of the previous step's use of it (after its last round has taken the
@@ -259,14 +260,16 @@ same cycle.
      - ``STEP_LEN``
      - RW
      - 0
-     - [15:0] length of the next step in tokens; reads the last value taken
+     - [15:0] length of the next step in tokens, reading the last value
+       taken. [31:16] read 0 and are ignored. A write whose [15:0] is 0 gets
+       ERROR and is not taken.
    * - 0x008
      - ``STATUS``
      - RO
      - 0
      - [0] LEN_PENDING, [1] CORE_RESET (core domain in reset), [2] BUSY (a
        step is in progress, from its first slot until its last result beat is
-       taken), [3] PARKED
+       taken), [3] PARKED. [31:4] read 0.
    * - 0x00C
      - ``STEPS``
      - RO
@@ -393,7 +396,8 @@ those 16 cycles, or it misses credits that are never sent again. The step in pro
 lost. The AHB side sees ``STATUS.CORE_RESET`` at 1 from the assertion until two
 ``hclk`` cycles after release, refuses ``STEP_LEN`` writes
 meanwhile, and drops a length that the core had not yet taken, so
-``LEN_PENDING`` reads 0.
+``LEN_PENDING`` reads 0. The snapshot fields are cleared at the next ``hclk``
+edge after the assertion and read 0 until the first snapshot after release.
 
 ``ahb_hresetn`` resets the AHB subordinate and its side of the crossings
 only. The core finishes the step in progress, and a length that the core had

@@ -189,14 +189,16 @@ engine's error comes from the 8-bit query codes, the 9-bit weights, the
 exp2 table (at most 0.55% per weight) and the FP32 rounding. The bench checks
 every output of its random steps against the bit-exact model with no
 difference, and against that reference within 2% of the largest output
-magnitude of the head. The 2% bound holds for the bench's data ranges: query
-magnitudes below 0.5, key and value zero points from 2 to 8, key-scale
-exponents within a factor of 16 and value-scale exponents within a factor of
-4 across a tile, and outlier values below 1. Wider ranges cost accuracy,
-because every weight of a tile shares the exponent of its largest value
-scale (masked tokens included) and every query code of a head the exponent of
-its largest element. With query magnitudes up to 4, zero points up to 16 and
-value scales spread by a factor of 8, the difference reached 10%.
+magnitude of the head. The 2% bound holds within these data ranges: query
+magnitudes below 0.5, key scales below 2^-4, key and value zero points from 2
+to 8, key-scale exponents within a factor of 16 and value-scale exponents
+within a factor of 4 across a tile, and outlier values below 1. Wider ranges
+cost accuracy, because every weight of a tile shares the exponent of its
+largest value scale (masked tokens included) and every query code of a head
+the exponent of its largest element. The rounding of the query codes moves a
+score in proportion to the key scale, and a weight is 2 to the power of its
+score less the maximum. With query magnitudes up to 4, zero points up to 16 and value scales
+spread by a factor of 8, the difference reached 10%.
 
 Pass schedule
 -------------
@@ -254,8 +256,11 @@ The tile format and the credit rule are in the interface description. A key
 or value beat writes one word into each of the four KV macros of the target
 buffer on one cycle. An outlier or scale beat is written as eight 64-bit
 words on eight consecutive cycles from a staging register, and the format
-places beats of one side kind at least eight beats apart. The fill writes only
-buffers that no queued or running slot reads.
+places beats of one side kind at least eight beats apart. Scale beat 0
+restarts the buffer's Gv, so it must come first among a tile's scale beats.
+The order of the other beats is free. Fill beats go only to buffers that no
+queued or running slot reads, and a SLOT that reads a tile may reach the
+partition in the cycle after the tile's last fill beat.
 
 Latency
 -------
@@ -394,7 +399,9 @@ credits with it.
    * - ``prt_data``
      - out
      - 128
-     - READ: four FP32 y_i values; STATS: m in bits 31 to 0, l in 63 to 32, valid in 64
+     - READ: four FP32 y_i values. STATS: m in bits 31 to 0, l in 63 to 32,
+       valid in 64 and 0 in 127 to 65 (m and l are free while valid is
+       clear).
    * - ``prt_tick``
      - out
      - 1
@@ -421,7 +428,9 @@ Commands:
   bits 32i + 31 to 32i (i = 0 to 3), or +0 for a head whose ``valid`` is clear. The top sends
   READs at least four cycles apart. STATS and READ reply within 16 cycles of
   the command's arrival at the partition input register and are sent only
-  with no slot queued or running and no fold in progress.
+  with no slot queued or running and no fold in progress. A STATS follows a
+  READ, and a SLOT or CLEAR follows a STATS or READ, only once its reply has
+  left the partition.
 - PARK stops the partition's gated clock once no slot is queued or running
   and no fold or reply is in progress. Any valid on ``fill_*``, ``qry_*`` or
   ``cmd_*``, and ``core_rst``, starts it again; the input valid registers and
