@@ -178,27 +178,7 @@ module ahb_registers (
   logic status_clk;
 
   assign status_clear = !hresetn || core_reset;
-
-  // After a reset the synchronized request can still show one that the core has since dropped,
-  // and the core reloads its snapshot as it sees the acknowledge fall. No snapshot is taken until
-  // the request has had time to pass the core's and this side's synchronizers, one cycle late
-  // in each.
-  localparam int SETTLE_CYCLES = 4;
-
-  logic [2:0] settle_count;
-  logic       settled;
-
-  assign settled = settle_count == 3'(SETTLE_CYCLES);
-
-  always_ff @(posedge hclk) begin
-    if (status_clear) begin
-      settle_count <= 3'd0;
-    end else if (!settled) begin
-      settle_count <= settle_count + 3'd1;
-    end
-  end
-
-  assign status_take = status_ready && !status_acknowledge && settled;
+  assign status_take = status_ready && !status_acknowledge;
 
   always_ff @(posedge hclk) begin
     if (status_clear) begin

@@ -31,7 +31,22 @@ module status_sender (
     .q   (acknowledge)
   );
 
-  assign load = !status_request && !acknowledge;
+  // A reset on the bus side drops the acknowledge at any point, and its synchronized copy of the
+  // request can then show one that was dropped here up to three hclk cycles before. The snapshot
+  // is reloaded only once that copy has caught up, so that such a stale request takes the old one.
+  localparam logic [3:0] GUARD_CYCLES = 4'd10;
+
+  logic [3:0] guard;
+
+  always_ff @(posedge clk) begin
+    if (reset || status_request) begin
+      guard <= 4'd0;
+    end else if (guard != GUARD_CYCLES) begin
+      guard <= guard + 4'd1;
+    end
+  end
+
+  assign load = !status_request && !acknowledge && guard == GUARD_CYCLES;
 
   // A snapshot taken while the engine was quiet stays current until it wakes,
   // so its request is held high after the acknowledge and the handshake rests.
