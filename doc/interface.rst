@@ -400,10 +400,15 @@ meanwhile, and drops a length that the core had not yet taken, so
 edge after the assertion and read 0 until the first snapshot after release.
 
 ``ahb_hresetn`` resets the AHB subordinate and its side of the crossings
-only. The core finishes the step in progress, and a length that the core had
-already taken stays queued, so ``LEN_PENDING`` reads 1 until the fill tracker
-takes it. A length written but not yet taken by the core when the AHB reset
-asserts is lost. The first transfer after ``ahb_hresetn`` is released is taken
+only. The core finishes the step in progress. A ``STEP_LEN`` write is
+accepted at the edge that ends its wait state, and the reset never withdraws
+an accepted length, even one whose ``OKAY`` cycle the reset cuts short. The
+core takes it, and ``LEN_PENDING`` reads 1 until the fill tracker does, so a
+``STEP_LEN`` write meanwhile gets ``ERROR``. A write whose wait state has not
+ended when the reset is sampled is lost. The reset clears the snapshot
+fields, which read 0 until the first snapshot after release reaches them,
+within 12 ``hclk`` cycles of release (in the first cycle while parked, as in
+"Parking"). The first transfer after ``ahb_hresetn`` is released is taken
 normally.
 
 Conflicts

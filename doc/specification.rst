@@ -431,10 +431,13 @@ Commands:
   with no slot queued or running and no fold in progress. A STATS follows a
   READ, and a SLOT or CLEAR follows a STATS or READ, only once its reply has
   left the partition.
-- PARK stops the partition's gated clock once no slot is queued or running
-  and no fold or reply is in progress. Any valid on ``fill_*``, ``qry_*`` or
-  ``cmd_*``, and ``core_rst``, starts it again; the input valid registers and
-  the enable register run on the free clock.
+- PARK stops the partition's gated clock once no slot is queued or running,
+  no fold or reply is in progress and no command, fill beat or query word
+  waits in the input registers. A command or beat that arrives in any cycle
+  after PARK is therefore served with its usual latency. Any valid on
+  ``fill_*``, ``qry_*`` or ``cmd_*``, and ``core_rst``, starts the clock
+  again. The input valid registers and the enable register run on the free
+  clock.
 
 Memories
 --------
