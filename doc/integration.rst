@@ -59,7 +59,9 @@ take the slow corner's clock to output, so each corner has its own session.
 ``make check-views`` reads the views back: each level's netlist linked to
 the kit's cells, the top with the partition's Liberty, with its SPEF and one
 mode's SDC, at SS and FF in mode ``func`` and at TT in mode ``shift``. It
-fails on a constraint that matches nothing and on negative slack. In the
+fails on a constraint that matches nothing, on negative slack, and on a
+port whose input or output delay in the SDC differs from its budget in
+"Clocks" or "Partition abstract" below, the minimum of 0 included. In the
 record "Hand-off views" every read passed, with setup and hold within
 0.1 ps of the flow's own figures at the top.
 
