@@ -57,7 +57,8 @@ foreach line [split $text "\n"] {
     if {![regexp {^set_(input|output)_delay\s+(\S+)\s} $line -> direction value]} {
         continue
     }
-    if {![regexp {\[get_ports \{?([^\]\}]*)\}?\]\s*$} $line -> ports]} {
+    if {![regexp {\[get_ports \{([^\}]*)\}\]\s*$} $line -> ports]
+        && ![regexp {\[get_ports ([^\s\{\}]+)\]\s*$} $line -> ports]} {
         fail "no port list in: $line"
     }
     if {![string is double -strict $value]} {
