@@ -302,6 +302,8 @@ module berwick_attn_tb;
   int hold_cycles = 0;
   bit result_block = 0;
   int steps_done = 0;
+  int take_limit = -1;
+  realtime last_take = 0;
   bit result_stalled = 0;
   logic [255:0] stalled_data;
   logic stalled_last;
@@ -323,7 +325,10 @@ module berwick_attn_tb;
             result_beat = 0;
             void'(result_steps.pop_front());
             steps_done++;
+            last_take = $realtime;
           end
+          if (result_beat == take_limit)
+            result_block = 1;
           if ($urandom_range(99) < hold_percent)
             hold_cycles = $urandom_range(300, 100);
         end
@@ -2004,6 +2009,62 @@ module berwick_attn_tb;
     end_of_test();
   endtask
 
+  // The fabric stops taking result beats with one to three of them left, after beat 60, 61 or
+  // 62. The step stays in progress and the engine awake until the last beat is taken, and the
+  // snapshot shows it within its lag of 12 hclk cycles.
+  localparam int STATUS_LAG = 12;
+
+  task automatic test_park_result_hold();
+    attn_step step;
+    logic [31:0] data;
+    int taken [3] = '{61, 62, 63};
+    realtime address_edge;
+    longint hold_start;
+
+    foreach (taken[i]) begin
+      wait_parked("parked before a step whose results are held back");
+      step = make_step($urandom_range(300, 1), FEW_OUTLIERS);
+      queue_step(step);
+      take_limit = taken[i];
+      write_length(step);
+      while (!result_block)
+        @(posedge core_clk);
+      take_limit = -1;
+
+      // held
+      hold_start = cycle;
+      while (cycle - hold_start < 400) begin
+        read_register(STATUS, data);
+        if ((data & (BUSY | PARKED)) !== BUSY)
+          fail($sformatf("STATUS reads %h %0d cycles after the fabric stopped with %0d result beats left", data, cycle - hold_start, QUERY_BEATS - taken[i]));
+      end
+      if (result_valid !== 1'b1)
+        fail($sformatf("result_valid %b with %0d result beats left", result_valid, QUERY_BEATS - taken[i]));
+      check_register(STEPS, steps_done, "STEPS with the last result beats held back");
+      check_register(STATUS, BUSY, "STATUS with the last result beats held back");
+
+      // released
+      result_block = 0;
+      wait_results();
+      do begin
+        ahb_edge();
+        ahb_address(0, STATUS, 3'd2);
+        @(posedge hclk);
+        address_edge = $realtime;
+        #0.2;
+        ahb_idle();
+        @(negedge hclk);
+        data = ahb_hrdata;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("STATUS read: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+        if ((data & BUSY) !== 32'd0 && address_edge - last_take >= STATUS_LAG * 2.0)
+          fail($sformatf("STATUS.BUSY still set %0.1f ns after the last result beat was taken", address_edge - last_take));
+      end while ((data & BUSY) !== 32'd0);
+      check_register(STEPS, steps_done, "STEPS after the last result beat");
+      wait_parked("parked after the held result beats were taken");
+    end
+  endtask
+
   // CONTROL cleared, then set again a growing number of hclk cycles later, so that the bit
   // reaches the park controller while the engine runs, after its parked snapshot, in its idle
   // count, as the gate closes and once it is closed
@@ -2100,6 +2161,7 @@ module berwick_attn_tb;
       "park": begin
         test_park();
         test_park_disable();
+        test_park_result_hold();
         finish_test();
       end
       "core_reset": test_core_reset();
