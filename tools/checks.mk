@@ -197,17 +197,21 @@ $(POWER)/u_part%.txt: $(foreach window,$(POWER_WINDOWS),$(POWER)/$(window)/u_par
 		|| (grep -v "^Warning" $(POWER)/u_part$*.log | tail -5; false)
 
 # RTL-only runs of the benches, built by the simulator in its Verilator mode
-# with the options of the sign-off bench's build: the latency bench, and the
+# with the options of the sign-off bench's build: the latency bench, the
 # sign-off bench with the probes and assertions that reach into the design
-# (PROBE_DEFINES = -DRTL_PROBES leaves out the park controller's probes).
+# (PROBE_DEFINES = -DRTL_PROBES leaves out the park controller's probes), and
+# the partition's park bench with the partition alone.
 VERILATE = poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -y tb/models
 DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+PARTITION_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/attn_part.json'))['files']))")
+PROBE_CHECKS = tb/sram_capture_check.sv tb/partition_clock_check.sv
 LATENCY_BUILD = $(CURDIR)/build/tb/latency
 PROBE_BUILD = $(CURDIR)/build/tb/probes
+PARTITION_PROBE_BUILD = $(CURDIR)/build/tb/partition_probes
 PROBE_DEFINES ?= -DRTL_PROBES -DPARK_PROBES
 
-.PHONY: latency-bench probe-bench
+.PHONY: latency-bench probe-bench partition-probe-bench
 latency-bench:
 	mkdir -p $(LATENCY_BUILD)
 	$(VERILATE) -j 4 -O2 --top-module latency_tb $(DESIGN_FILES) model/attn_model_pkg.sv tests/latency/latency_tb.sv \
@@ -218,12 +222,21 @@ probe-bench:
 	mkdir -p $(PROBE_BUILD)
 	$(VERILATE) -j 4 $(PROBE_DEFINES) --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
 		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module berwick_attn_tb $(DESIGN_FILES) $(BENCH_FILES) \
-		tb/sram_capture_check.sv -Mdir $(PROBE_BUILD) > $(PROBE_BUILD).log 2>&1 || (grep -E "%Error" $(PROBE_BUILD).log; false)
+		$(PROBE_CHECKS) -Mdir $(PROBE_BUILD) > $(PROBE_BUILD).log 2>&1 || (grep -E "%Error" $(PROBE_BUILD).log; false)
 	test -x $(PROBE_BUILD)/Vberwick_attn_tb
+
+partition-probe-bench:
+	mkdir -p $(PARTITION_PROBE_BUILD)
+	$(VERILATE) -j 4 --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module partition_park_tb $(PARTITION_FILES) model/attn_model_pkg.sv \
+		tests/probes/partition_park_tb.sv $(PROBE_CHECKS) -Mdir $(PARTITION_PROBE_BUILD) > $(PARTITION_PROBE_BUILD).log 2>&1 \
+		|| (grep -E "%Error" $(PARTITION_PROBE_BUILD).log; false)
+	test -x $(PARTITION_PROBE_BUILD)/Vpartition_park_tb
 
 ci-latency: latency-bench
 	LATENCY_BUILD=$(LATENCY_BUILD) tests/latency/run.sh
 	LATENCY_BUILD=$(LATENCY_BUILD) tests/latency/run.sh +parked
 
-ci-probes: probe-bench
+ci-probes: probe-bench partition-probe-bench
 	PROBE_BUILD=$(PROBE_BUILD) tests/probes/run.sh
+	PARTITION_PROBE_BUILD=$(PARTITION_PROBE_BUILD) tests/probes/partition.sh +seed=1
