@@ -22,6 +22,9 @@ module berwick_attn_tb;
   localparam int WAKE_LIMIT = 16;
   localparam int WAKE_READS = 32;
 
+  // hclk cycles by which the status snapshot may lag the core
+  localparam int STATUS_LAG = 12;
+
   localparam int FEW_OUTLIERS = 0;
   localparam int ALL_OUTLIERS = 1;
   localparam logic [23:0] SINK = {1'b1, 7'd127, 16'hC3C0};
@@ -1199,6 +1202,8 @@ module berwick_attn_tb;
     attn_step last;
     logic [31:0] data;
     longint first_beat;
+    bit error;
+    real phase;
 
     #0.1;
     core_rst_n = 1'b0;
@@ -1211,7 +1216,7 @@ module berwick_attn_tb;
 
     // write and read in the first cycle out of reset
     step = make_step(1100, FEW_OUTLIERS);
-    next = make_step(130, FEW_OUTLIERS);
+    next = make_step($urandom_range(TOKENS, 1), FEW_OUTLIERS);
     queue_step(step);
     queue_step(next);
     ahb_edge();
@@ -1227,7 +1232,16 @@ module berwick_attn_tb;
     ahb_expect_okay("STEP_LEN read after the first write", '1, 32'(step.length));
     beats_allowed += step.tile_count() * TILE_BEATS;
     check_register(CONTROL, 32'd0, "CONTROL reset value");
-    write_length(next);
+
+    // a one-edge AHB reset ends the second length's OKAY cycle; the core holds that length, so
+    // the write after release is refused and the step runs with the second length
+    wait_register(STATUS, LEN_PENDING | CORE_RESET, 32'd0, 20000, "STEP_LEN free");
+    cut_length_write(next.length, $urandom_range(512, TOKENS + 1), 0, error, phase);
+    beats_allowed += next.tile_count() * TILE_BEATS;
+    last_length = next.length;
+    if (!error)
+      fail($sformatf("STEP_LEN write after a one-edge AHB reset at %0.2f of the core period: OKAY while the core holds a length", phase));
+    check_register(STEP_LEN, 32'd0, "STEP_LEN after the one-edge AHB reset");
     repeat (40)
       @(posedge hclk);
     wait_register(STATUS, LEN_PENDING, LEN_PENDING, 1, "second length held by the core");
@@ -1341,6 +1355,136 @@ module berwick_attn_tb;
     beats_allowed += last.tile_count() * TILE_BEATS;
     check_register(STEP_LEN, 32'(last.length), "STEP_LEN written in the first cycle");
     wait_results();
+    finish_test();
+  endtask
+
+  // phase of the latest hclk edge in the core period
+  realtime core_rise = 0;
+
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  // A STEP_LEN write of the first length with ahb_hresetn low for one hclk edge only: the edge
+  // that ends its OKAY cycle, or with cut_wait the edge that ends its wait state. The address
+  // phase of a write of the second length follows in the first cycle after release.
+  task automatic cut_length_write(int first, int second, bit cut_wait, output bit second_error, output real phase);
+    bit done;
+
+    ahb_edge();
+    ahb_address(1, STEP_LEN, 3'd2);
+    ahb_edge();
+    ahb_idle();
+    ahb_hwdata = 32'(first);
+    if (cut_wait)
+      ahb_hresetn = 1'b0;
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
+      fail($sformatf("STEP_LEN write without its wait state: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    @(posedge hclk);
+    if (!cut_wait) begin
+      #0.2;
+      ahb_hresetn = 1'b0;
+      ahb_expect_okay("STEP_LEN write whose OKAY cycle ends in an AHB reset", '0, '0);
+      @(posedge hclk);
+    end
+    phase = ($realtime - core_rise) / core_period;
+    #0.2;
+    ahb_hresetn = 1'b1;
+    ahb_address(1, STEP_LEN, 3'd2);
+    ahb_edge();
+    ahb_idle();
+    ahb_hwdata = 32'(second);
+    second_error = 0;
+    do begin
+      @(negedge hclk);
+      second_error |= ahb_hresp;
+      done = ahb_hreadyout;
+      @(posedge hclk);
+    end while (!done);
+  endtask
+
+  // Each trial starts from a core reset, with a nine-tile step whose length the fill tracker
+  // holds because its fill is held back, and a random wait of up to 36 hclk cycles, which with
+  // the two periods puts the reset edge on any of 37 phases of core_clk. +cut=okay ends the first
+  // write's OKAY cycle with the reset, +cut=wait its wait state.
+  localparam int PHASE_BINS = 8;
+
+  task automatic test_ahb_reset_edge();
+    int trials;
+    string cut;
+    int first;
+    int second;
+    bit error;
+    real phase;
+    int phase_hits [2][PHASE_BINS];
+    string cuts [2] = '{"OKAY cycle", "wait state"};
+
+    if (!$value$plusargs("trials=%d", trials))
+      trials = 24;
+    if (!$value$plusargs("cut=%s", cut))
+      cut = "both";
+    if (cut != "okay" && cut != "wait" && cut != "both")
+      fail({"unknown cut ", cut});
+    reset_all();
+    fill_pause = 1;
+    query_pause = 1;
+    phase_hits = '{default: 0};
+    for (int cut_wait = 0; cut_wait < 2; cut_wait++) begin
+      if (cut == (cut_wait ? "okay" : "wait"))
+        continue;
+      for (int trial = 0; trial < trials; trial++) begin
+        if ((cut_wait > 0 && cut == "both") || trial > 0) begin
+          core_reset_assert();
+          wait_cycles(4);
+          core_reset_release();
+          expect_query_ready(32);
+        end
+        wait_register(STATUS, LEN_PENDING | CORE_RESET, 32'd0, 40, "out of the core reset");
+        write_register(STEP_LEN, 32'(9 * TOKENS - 50), 0);
+        beats_allowed += 9 * TILE_BEATS;
+        wait_register(STATUS, LEN_PENDING, 32'd0, 40, "nine-tile length taken by the fill tracker");
+        repeat ($urandom_range(36))
+          @(posedge hclk);
+
+        first = $urandom_range(TOKENS, 1);
+        second = $urandom_range(512, TOKENS + 1);
+        cut_length_write(first, second, cut_wait, error, phase);
+        beats_allowed += ((cut_wait ? second : first) + TOKENS - 1) / TOKENS * TILE_BEATS;
+        phase_hits[cut_wait][int'($floor(phase * PHASE_BINS)) % PHASE_BINS]++;
+
+        // the core holds the accepted length, and refuses the next
+        if (!cut_wait) begin
+          if (!error)
+            fail($sformatf("STEP_LEN write of %0d after a one-edge AHB reset at %0.2f of the core period that ended the OKAY cycle of %0d: OKAY", second, phase, first));
+          check_register(STEP_LEN, 32'd0, "STEP_LEN after a refused write");
+          repeat (40)
+            @(posedge hclk);
+          wait_register(STATUS, LEN_PENDING, LEN_PENDING, 1, $sformatf("length %0d held by the core after the reset at %0.2f of the core period", first, phase));
+          write_register(STEP_LEN, 32'(second), 1);
+        end
+
+        // the cut write is lost, and the next is taken
+        if (cut_wait) begin
+          if (error)
+            fail($sformatf("STEP_LEN write of %0d after a one-edge AHB reset at %0.2f of the core period that ended the wait state of %0d: ERROR", second, phase, first));
+          check_register(STEP_LEN, 32'(second), "STEP_LEN after the write that followed the reset");
+          wait_register(STATUS, LEN_PENDING, LEN_PENDING, 1, "length taken after the reset");
+        end
+      end
+
+      foreach (phase_hits[cut_wait][b])
+        if (phase_hits[cut_wait][b] == 0)
+          fail($sformatf("no trial with the AHB reset ending the %s in phase bin %0d of %0d", cuts[cut_wait], b, PHASE_BINS));
+      $display("one-edge AHB reset ending the %s of a STEP_LEN write: %0d trials in every eighth of the core period", cuts[cut_wait], trials);
+    end
+
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    expect_query_ready(32);
+    fill_pause = 0;
+    query_pause = 0;
+    first_step();
     finish_test();
   endtask
 
@@ -2011,8 +2155,7 @@ module berwick_attn_tb;
 
   // The fabric stops taking result beats with one to three of them left, after beat 60, 61 or
   // 62. The step stays in progress and the engine awake until the last beat is taken, and the
-  // snapshot shows it within its lag of 12 hclk cycles.
-  localparam int STATUS_LAG = 12;
+  // snapshot shows it within its lag.
 
   task automatic test_park_result_hold();
     attn_step step;
@@ -2166,6 +2309,7 @@ module berwick_attn_tb;
       end
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
+      "ahb_reset_edge": test_ahb_reset_edge();
       "stress": test_stress();
       "mirror": test_mirror();
       "ranges": test_ranges();
