@@ -949,7 +949,66 @@ module berwick_attn_tb;
     expect_query_ready(32);
   endtask
 
+`ifdef RTL_PROBES
+  // The bus side takes the snapshot no sooner than one core period after the core last reloaded
+  // it, because a take inside that window could catch the snapshot registers changing.
+  realtime snapshot_reload = -1000.0;
+  bit take_next = 0;
+  int status_loads = 0;
+  int early_loads = 0;
+
+  always @(posedge dut.u_status_sender.snapshot_clk)
+    snapshot_reload = $realtime;
+
+  always @(negedge hclk)
+    take_next = dut.u_registers.status_take === 1'b1 && dut.u_registers.status_clear === 1'b0;
+
+  always @(posedge hclk)
+    if (take_next) begin
+      status_loads++;
+      if ($realtime - snapshot_reload < core_period) begin
+        early_loads++;
+        if (early_loads <= 5)
+          $display("status snapshot taken on hclk %0.3f ns after the core reloaded it", $realtime - snapshot_reload);
+      end
+    end
+`endif
+
+`ifdef RTL_PROBES
+  // +late_sync: the first flop of each handshake synchronizer takes a change one edge late in a
+  // quarter of the edges that would take it, as a flop that resolves late after a near miss
+  bit late_sync = 0;
+  int late_edges = 0;
+
+  initial
+    late_sync = $test$plusargs("late_sync");
+
+  `define LATE_SYNC(NAME, CLOCK, SYNC) \
+    logic NAME``_before; \
+    always @(negedge CLOCK) \
+      NAME``_before = SYNC.first; \
+    always @(posedge CLOCK) \
+      if (late_sync) begin \
+        #0.001; \
+        if (SYNC.first !== NAME``_before && $urandom_range(3) == 0) begin \
+          SYNC.first = NAME``_before; \
+          late_edges++; \
+        end \
+      end
+
+  `LATE_SYNC(length_acknowledge, hclk, dut.u_registers.u_length_acknowledge_sync)
+  `LATE_SYNC(status_request, hclk, dut.u_registers.u_status_request_sync)
+  `LATE_SYNC(length_request, core_clk, dut.u_length_receiver.u_request_sync)
+  `LATE_SYNC(status_acknowledge, core_clk, dut.u_status_sender.u_acknowledge_sync)
+`endif
+
   task automatic end_of_test();
+`ifdef RTL_PROBES
+    if (late_sync)
+      $display("%0d synchronizer edges resolved late", late_edges);
+    if (early_loads > 0)
+      fail($sformatf("%0d of %0d status snapshot takes on hclk within one core period of the core's reload", early_loads, status_loads));
+`endif
     check_counters("end of test");
     if (fill_tiles.size() > 0 || query_steps.size() > 0)
       fail("stimulus left unsent");
@@ -2269,6 +2328,62 @@ module berwick_attn_tb;
   endtask
 
 `ifdef RTL_PROBES
+  // One-edge AHB resets at random hclk edges while a step's fill runs. After each, BEATS reads 0 or
+  // a current count, and a current count once 12 hclk cycles have passed since release.
+  task automatic test_ahb_reset_status();
+    attn_step step;
+    int resets;
+    logic [31:0] data;
+    realtime released;
+    realtime address_edge;
+    longint beats_before;
+
+    if (!$value$plusargs("resets=%d", resets))
+      resets = 60;
+    reset_all();
+    fill_gap_percent = 60;
+    step = make_step(9 * TOKENS - $urandom_range(100), FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_register(STATUS, LEN_PENDING, 32'd0, 40, "length taken by the fill tracker");
+    while (beats_sent < 16)
+      @(posedge core_clk);
+
+    for (int n = 0; n < resets; n++) begin
+      repeat ($urandom_range(36))
+        @(posedge hclk);
+      ahb_edge();
+      ahb_hresetn = 1'b0;
+      @(posedge hclk);
+      released = $realtime + 2.0;
+      beats_before = beats_sent;
+      #0.2;
+      ahb_hresetn = 1'b1;
+
+      for (int r = 0; r < 10; r++) begin
+        ahb_address(0, BEATS, 3'd2);
+        @(posedge hclk);
+        address_edge = $realtime;
+        #0.2;
+        ahb_idle();
+        @(negedge hclk);
+        data = ahb_hrdata;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("BEATS read after an AHB reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+        if (data == 32'd0 && address_edge - released >= STATUS_LAG * 2.0)
+          fail($sformatf("BEATS reads 0 %0.1f ns after a one-edge AHB reset was released", address_edge - released));
+        if (data != 32'd0 && (data > beats_sent || data + 64 < beats_before))
+          fail($sformatf("BEATS reads %0d after a one-edge AHB reset, with %0d beats sent before it and %0d now", data, beats_before, beats_sent));
+        @(posedge hclk);
+        #0.2;
+      end
+    end
+    $display("%0d one-edge AHB resets: %0d status snapshot takes on hclk, %0d within one core period of the core's reload", resets, status_loads, early_loads);
+    fill_gap_percent = 0;
+    wait_results();
+    finish_test();
+  endtask
+
   // STEPS across bit 19 and across the wrap, from a counter placed near each by a deposit
   task automatic test_steps_wrap();
     logic [31:0] starts [2] = '{32'h0007_FFFE, 32'hFFFF_FFFE};
@@ -2339,6 +2454,7 @@ module berwick_attn_tb;
       "park_wake_control": begin test_park_wake_control(); finish_test(); end
 `ifdef RTL_PROBES
       "steps_wrap": test_steps_wrap();
+      "ahb_reset_status": test_ahb_reset_status();
 `endif
       default: fail({"unknown test ", test_name});
     endcase

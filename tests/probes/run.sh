@@ -1,7 +1,7 @@
 #!/bin/sh
 # RTL-only runs of the bench, with the probes and assertions that reach into the design,
 # built by 'make probe-bench' into PROBE_BUILD; each argument is one run's plusargs, and
-# with none every run of design.json is made, then steps_wrap.
+# with none every run of design.json is made, then the runs that only this build has.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out="${PROBE_BUILD:?built by make probe-bench}"
@@ -13,7 +13,12 @@ test -x "$bench" || { echo "no probe bench at $bench: make probe-bench"; exit 1;
 
 if [ $# -eq 0 ]; then
   python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > "$out/runs"
-  echo "+test=steps_wrap +seed=13" >> "$out/runs"
+  cat >> "$out/runs" <<EOF
++test=steps_wrap +seed=13
++test=ahb_reset_status +seed=15
++test=ahb_reset_status +late_sync +seed=17
++test=ahb_reset_edge +cut=okay +late_sync +seed=18
+EOF
 else
   printf '%s\n' "$@" > "$out/runs"
 fi
