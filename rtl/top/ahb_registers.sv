@@ -124,12 +124,21 @@ module ahb_registers (
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      length_request <= 1'b0;
       length_written <= 1'b0;
     end else if (length_accept) begin
-      length_request <= 1'b1;
       length_written <= 1'b1;
-    end else if (length_taken || core_reset) begin
+    end
+  end
+
+  // A bus reset leaves an accepted length's request up until the core takes it. Dropped, it
+  // would read as not pending while the core's acknowledge is still on its way, and that
+  // acknowledge would then end the request of the next length.
+  always_ff @(posedge hclk) begin
+    if (core_reset) begin
+      length_request <= 1'b0;
+    end else if (length_accept) begin
+      length_request <= 1'b1;
+    end else if (length_taken) begin
       length_request <= 1'b0;
     end
   end
