@@ -1463,10 +1463,25 @@ module berwick_attn_tb;
   endtask
 
   // Each trial starts from a core reset, with a nine-tile step whose length the fill tracker
-  // holds because its fill is held back, and a random wait of up to 36 hclk cycles, which with
-  // the two periods puts the reset edge on any of 37 phases of core_clk. +cut=okay ends the first
-  // write's OKAY cycle with the reset, +cut=wait its wait state.
+  // holds because its fill is held back. The two periods put an hclk edge on any of 37 phases
+  // of core_clk, and each trial waits for one that puts the reset edge in the middle of its
+  // eighth of the core period. +cut=okay ends the first write's OKAY cycle with the reset,
+  // +cut=wait its wait state.
   localparam int PHASE_BINS = 8;
+
+  task automatic wait_phase(int bin, int edges);
+    real phase;
+    real place;
+
+    for (int i = 0; i < 100; i++) begin
+      @(posedge hclk);
+      phase = ($realtime + 2.0 * edges - core_rise) / core_period;
+      place = (phase - $floor(phase)) * PHASE_BINS;
+      if (int'($floor(place)) == bin && place - $floor(place) > 0.25 && place - $floor(place) < 0.75)
+        return;
+    end
+    fail($sformatf("no hclk edge in phase bin %0d", bin));
+  endtask
 
   task automatic test_ahb_reset_edge();
     int trials;
@@ -1502,8 +1517,7 @@ module berwick_attn_tb;
         write_register(STEP_LEN, 32'(9 * TOKENS - 50), 0);
         beats_allowed += 9 * TILE_BEATS;
         wait_register(STATUS, LEN_PENDING, 32'd0, 40, "nine-tile length taken by the fill tracker");
-        repeat ($urandom_range(36))
-          @(posedge hclk);
+        wait_phase(trial % PHASE_BINS, cut_wait ? 3 : 4);
 
         first = $urandom_range(TOKENS, 1);
         second = $urandom_range(512, TOKENS + 1);
