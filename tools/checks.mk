@@ -238,5 +238,5 @@ ci-latency: latency-bench
 	LATENCY_BUILD=$(LATENCY_BUILD) tests/latency/run.sh +parked
 
 ci-probes: probe-bench partition-probe-bench
-	PROBE_BUILD=$(PROBE_BUILD) tests/probes/run.sh
 	PARTITION_PROBE_BUILD=$(PARTITION_PROBE_BUILD) tests/probes/partition.sh +seed=1
+	PROBE_BUILD=$(PROBE_BUILD) tests/probes/run.sh
