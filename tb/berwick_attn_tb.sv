@@ -1502,7 +1502,8 @@ module berwick_attn_tb;
     reset_all();
     fill_pause = 1;
     query_pause = 1;
-    phase_hits = '{default: 0};
+    foreach (phase_hits[i, j])
+      phase_hits[i][j] = 0;
     for (int cut_wait = 0; cut_wait < 2; cut_wait++) begin
       if (cut == (cut_wait ? "okay" : "wait"))
         continue;

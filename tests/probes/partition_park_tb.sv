@@ -283,6 +283,7 @@ module partition_park_tb;
 
   function automatic attn_query make_query();
     logic [255:0] beats [QUERY_BEATS];
+    attn_query query;
     int base;
 
     for (int h = 0; h < HEADS; h++) begin
@@ -290,7 +291,8 @@ module partition_park_tb;
       for (int d = 0; d < DIMS; d++)
         beats[8*h + d/16][16*(d%16) +: 16] = random_bf16(base - 3, base, 1);
     end
-    return new(beats);
+    query = new(beats);
+    return query;
   endfunction
 
   // position in a segment of 37 beats: outliers at 0, 12 and 24, scales at 6 and 30
