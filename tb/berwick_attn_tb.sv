@@ -2227,59 +2227,57 @@ module berwick_attn_tb;
     end_of_test();
   endtask
 
-  // The fabric stops taking result beats with one to three of them left, after beat 60, 61 or
-  // 62. The step stays in progress and the engine awake until the last beat is taken, and the
-  // snapshot shows it within its lag.
-
+  // The fabric stops taking result beats after beat 60, and then takes one more after each hold,
+  // so that three, two and one beats wait. The step stays in progress and the engine awake until
+  // the last beat is taken, and the snapshot shows it within its lag.
   task automatic test_park_result_hold();
     attn_step step;
     logic [31:0] data;
-    int taken [3] = '{61, 62, 63};
     realtime address_edge;
     longint hold_start;
 
-    foreach (taken[i]) begin
-      wait_parked("parked before a step whose results are held back");
-      step = make_step($urandom_range(300, 1), FEW_OUTLIERS);
-      queue_step(step);
-      take_limit = taken[i];
-      write_length(step);
+    wait_parked("parked before a step whose results are held back");
+    step = make_step($urandom_range(300, 1), FEW_OUTLIERS);
+    queue_step(step);
+    take_limit = QUERY_BEATS - 3;
+    write_length(step);
+    for (int left = 3; left > 0; left--) begin
       while (!result_block)
         @(posedge core_clk);
-      take_limit = -1;
 
       // held
       hold_start = cycle;
       while (cycle - hold_start < 400) begin
         read_register(STATUS, data);
         if ((data & (BUSY | PARKED)) !== BUSY)
-          fail($sformatf("STATUS reads %h %0d cycles after the fabric stopped with %0d result beats left", data, cycle - hold_start, QUERY_BEATS - taken[i]));
+          fail($sformatf("STATUS reads %h %0d cycles after the fabric stopped with %0d result beats left", data, cycle - hold_start, left));
       end
       if (result_valid !== 1'b1)
-        fail($sformatf("result_valid %b with %0d result beats left", result_valid, QUERY_BEATS - taken[i]));
+        fail($sformatf("result_valid %b with %0d result beats left", result_valid, left));
       check_register(STEPS, steps_done, "STEPS with the last result beats held back");
       check_register(STATUS, BUSY, "STATUS with the last result beats held back");
-
-      // released
+      take_limit = left > 1 ? QUERY_BEATS - left + 1 : -1;
       result_block = 0;
-      wait_results();
-      do begin
-        ahb_edge();
-        ahb_address(0, STATUS, 3'd2);
-        @(posedge hclk);
-        address_edge = $realtime;
-        #0.2;
-        ahb_idle();
-        @(negedge hclk);
-        data = ahb_hrdata;
-        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
-          fail($sformatf("STATUS read: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
-        if ((data & BUSY) !== 32'd0 && address_edge - last_take >= STATUS_LAG * 2.0)
-          fail($sformatf("STATUS.BUSY still set %0.1f ns after the last result beat was taken", address_edge - last_take));
-      end while ((data & BUSY) !== 32'd0);
-      check_register(STEPS, steps_done, "STEPS after the last result beat");
-      wait_parked("parked after the held result beats were taken");
     end
+
+    // released
+    wait_results();
+    do begin
+      ahb_edge();
+      ahb_address(0, STATUS, 3'd2);
+      @(posedge hclk);
+      address_edge = $realtime;
+      #0.2;
+      ahb_idle();
+      @(negedge hclk);
+      data = ahb_hrdata;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("STATUS read: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      if ((data & BUSY) !== 32'd0 && address_edge - last_take >= STATUS_LAG * 2.0)
+        fail($sformatf("STATUS.BUSY still set %0.1f ns after the last result beat was taken", address_edge - last_take));
+    end while ((data & BUSY) !== 32'd0);
+    check_register(STEPS, steps_done, "STEPS after the last result beat");
+    wait_parked("parked after the held result beats were taken");
   endtask
 
   // CONTROL cleared, then set again a growing number of hclk cycles later, so that the bit
