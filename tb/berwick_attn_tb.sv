@@ -22,6 +22,9 @@ module berwick_attn_tb;
   localparam int WAKE_LIMIT = 16;
   localparam int WAKE_READS = 32;
 
+  // hclk cycles by which the status snapshot may lag the core
+  localparam int STATUS_LAG = 12;
+
   localparam int FEW_OUTLIERS = 0;
   localparam int ALL_OUTLIERS = 1;
   localparam logic [23:0] SINK = {1'b1, 7'd127, 16'hC3C0};
@@ -302,6 +305,8 @@ module berwick_attn_tb;
   int hold_cycles = 0;
   bit result_block = 0;
   int steps_done = 0;
+  int take_limit = -1;
+  realtime last_take = 0;
   bit result_stalled = 0;
   logic [255:0] stalled_data;
   logic stalled_last;
@@ -323,7 +328,10 @@ module berwick_attn_tb;
             result_beat = 0;
             void'(result_steps.pop_front());
             steps_done++;
+            last_take = $realtime;
           end
+          if (result_beat == take_limit)
+            result_block = 1;
           if ($urandom_range(99) < hold_percent)
             hold_cycles = $urandom_range(300, 100);
         end
@@ -941,7 +949,66 @@ module berwick_attn_tb;
     expect_query_ready(32);
   endtask
 
+`ifdef RTL_PROBES
+  // The bus side takes the snapshot no sooner than one core period after the core last reloaded
+  // it, because a take inside that window could catch the snapshot registers changing.
+  realtime snapshot_reload = -1000.0;
+  bit take_next = 0;
+  int status_loads = 0;
+  int early_loads = 0;
+
+  always @(posedge dut.u_status_sender.snapshot_clk)
+    snapshot_reload = $realtime;
+
+  always @(negedge hclk)
+    take_next = dut.u_registers.status_take === 1'b1 && dut.u_registers.status_clear === 1'b0;
+
+  always @(posedge hclk)
+    if (take_next) begin
+      status_loads++;
+      if ($realtime - snapshot_reload < core_period) begin
+        early_loads++;
+        if (early_loads <= 5)
+          $display("status snapshot taken on hclk %0.3f ns after the core reloaded it", $realtime - snapshot_reload);
+      end
+    end
+`endif
+
+`ifdef RTL_PROBES
+  // +late_sync: the first flop of each handshake synchronizer takes a change one edge late in a
+  // quarter of the edges that would take it, as a flop that resolves late after a near miss
+  bit late_sync = 0;
+  int late_edges = 0;
+
+  initial
+    late_sync = $test$plusargs("late_sync");
+
+  `define LATE_SYNC(NAME, CLOCK, SYNC) \
+    logic NAME``_before; \
+    always @(negedge CLOCK) \
+      NAME``_before = SYNC.first; \
+    always @(posedge CLOCK) \
+      if (late_sync) begin \
+        #0.001; \
+        if (SYNC.first !== NAME``_before && $urandom_range(3) == 0) begin \
+          SYNC.first = NAME``_before; \
+          late_edges++; \
+        end \
+      end
+
+  `LATE_SYNC(length_acknowledge, hclk, dut.u_registers.u_length_acknowledge_sync)
+  `LATE_SYNC(status_request, hclk, dut.u_registers.u_status_request_sync)
+  `LATE_SYNC(length_request, core_clk, dut.u_length_receiver.u_request_sync)
+  `LATE_SYNC(status_acknowledge, core_clk, dut.u_status_sender.u_acknowledge_sync)
+`endif
+
   task automatic end_of_test();
+`ifdef RTL_PROBES
+    if (late_sync)
+      $display("%0d synchronizer edges resolved late", late_edges);
+    if (early_loads > 0)
+      fail($sformatf("%0d of %0d status snapshot takes on hclk within one core period of the core's reload", early_loads, status_loads));
+`endif
     check_counters("end of test");
     if (fill_tiles.size() > 0 || query_steps.size() > 0)
       fail("stimulus left unsent");
@@ -1194,6 +1261,8 @@ module berwick_attn_tb;
     attn_step last;
     logic [31:0] data;
     longint first_beat;
+    bit error;
+    real phase;
 
     #0.1;
     core_rst_n = 1'b0;
@@ -1206,7 +1275,7 @@ module berwick_attn_tb;
 
     // write and read in the first cycle out of reset
     step = make_step(1100, FEW_OUTLIERS);
-    next = make_step(130, FEW_OUTLIERS);
+    next = make_step($urandom_range(TOKENS, 1), FEW_OUTLIERS);
     queue_step(step);
     queue_step(next);
     ahb_edge();
@@ -1222,7 +1291,16 @@ module berwick_attn_tb;
     ahb_expect_okay("STEP_LEN read after the first write", '1, 32'(step.length));
     beats_allowed += step.tile_count() * TILE_BEATS;
     check_register(CONTROL, 32'd0, "CONTROL reset value");
-    write_length(next);
+
+    // a one-edge AHB reset ends the second length's OKAY cycle; the core holds that length, so
+    // the write after release is refused and the step runs with the second length
+    wait_register(STATUS, LEN_PENDING | CORE_RESET, 32'd0, 20000, "STEP_LEN free");
+    cut_length_write(next.length, $urandom_range(512, TOKENS + 1), 0, error, phase);
+    beats_allowed += next.tile_count() * TILE_BEATS;
+    last_length = next.length;
+    if (!error)
+      fail($sformatf("STEP_LEN write after a one-edge AHB reset at %0.2f of the core period: OKAY while the core holds a length", phase));
+    check_register(STEP_LEN, 32'd0, "STEP_LEN after the one-edge AHB reset");
     repeat (40)
       @(posedge hclk);
     wait_register(STATUS, LEN_PENDING, LEN_PENDING, 1, "second length held by the core");
@@ -1336,6 +1414,151 @@ module berwick_attn_tb;
     beats_allowed += last.tile_count() * TILE_BEATS;
     check_register(STEP_LEN, 32'(last.length), "STEP_LEN written in the first cycle");
     wait_results();
+    finish_test();
+  endtask
+
+  // phase of the latest hclk edge in the core period
+  realtime core_rise = 0;
+
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  // A STEP_LEN write of the first length with ahb_hresetn low for one hclk edge only: the edge
+  // that ends its OKAY cycle, or with cut_wait the edge that ends its wait state. The address
+  // phase of a write of the second length follows in the first cycle after release.
+  task automatic cut_length_write(int first, int second, bit cut_wait, output bit second_error, output real phase);
+    bit done;
+
+    ahb_edge();
+    ahb_address(1, STEP_LEN, 3'd2);
+    ahb_edge();
+    ahb_idle();
+    ahb_hwdata = 32'(first);
+    if (cut_wait)
+      ahb_hresetn = 1'b0;
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
+      fail($sformatf("STEP_LEN write without its wait state: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    @(posedge hclk);
+    if (!cut_wait) begin
+      #0.2;
+      ahb_hresetn = 1'b0;
+      ahb_expect_okay("STEP_LEN write whose OKAY cycle ends in an AHB reset", '0, '0);
+      @(posedge hclk);
+    end
+    phase = ($realtime - core_rise) / core_period;
+    #0.2;
+    ahb_hresetn = 1'b1;
+    ahb_address(1, STEP_LEN, 3'd2);
+    ahb_edge();
+    ahb_idle();
+    ahb_hwdata = 32'(second);
+    second_error = 0;
+    do begin
+      @(negedge hclk);
+      second_error |= ahb_hresp;
+      done = ahb_hreadyout;
+      @(posedge hclk);
+    end while (!done);
+  endtask
+
+  // Each trial starts from a core reset, with a nine-tile step whose length the fill tracker
+  // holds because its fill is held back. The two periods put an hclk edge on any of 37 phases
+  // of core_clk, and each trial waits for one that puts the reset edge in the middle of its
+  // eighth of the core period. +cut=okay ends the first write's OKAY cycle with the reset,
+  // +cut=wait its wait state.
+  localparam int PHASE_BINS = 8;
+
+  task automatic wait_phase(int bin, int edges);
+    real phase;
+    real place;
+
+    for (int i = 0; i < 100; i++) begin
+      @(posedge hclk);
+      phase = ($realtime + 2.0 * edges - core_rise) / core_period;
+      place = (phase - $floor(phase)) * PHASE_BINS;
+      if (int'($floor(place)) == bin && place - $floor(place) > 0.25 && place - $floor(place) < 0.75)
+        return;
+    end
+    fail($sformatf("no hclk edge in phase bin %0d", bin));
+  endtask
+
+  task automatic test_ahb_reset_edge();
+    int trials;
+    string cut;
+    int first;
+    int second;
+    bit error;
+    real phase;
+    int phase_hits [2][PHASE_BINS];
+    string cuts [2] = '{"OKAY cycle", "wait state"};
+
+    if (!$value$plusargs("trials=%d", trials))
+      trials = 24;
+    if (!$value$plusargs("cut=%s", cut))
+      cut = "both";
+    if (cut != "okay" && cut != "wait" && cut != "both")
+      fail({"unknown cut ", cut});
+    reset_all();
+    fill_pause = 1;
+    query_pause = 1;
+    foreach (phase_hits[i, j])
+      phase_hits[i][j] = 0;
+    for (int cut_wait = 0; cut_wait < 2; cut_wait++) begin
+      if (cut == (cut_wait ? "okay" : "wait"))
+        continue;
+      for (int trial = 0; trial < trials; trial++) begin
+        if ((cut_wait > 0 && cut == "both") || trial > 0) begin
+          core_reset_assert();
+          wait_cycles(4);
+          core_reset_release();
+          expect_query_ready(32);
+        end
+        wait_register(STATUS, LEN_PENDING | CORE_RESET, 32'd0, 40, "out of the core reset");
+        write_register(STEP_LEN, 32'(9 * TOKENS - 50), 0);
+        beats_allowed += 9 * TILE_BEATS;
+        wait_register(STATUS, LEN_PENDING, 32'd0, 40, "nine-tile length taken by the fill tracker");
+        wait_phase(trial % PHASE_BINS, cut_wait ? 3 : 4);
+
+        first = $urandom_range(TOKENS, 1);
+        second = $urandom_range(512, TOKENS + 1);
+        cut_length_write(first, second, cut_wait, error, phase);
+        beats_allowed += ((cut_wait ? second : first) + TOKENS - 1) / TOKENS * TILE_BEATS;
+        phase_hits[cut_wait][int'($floor(phase * PHASE_BINS)) % PHASE_BINS]++;
+
+        // the core holds the accepted length, and refuses the next
+        if (!cut_wait) begin
+          if (!error)
+            fail($sformatf("STEP_LEN write of %0d after a one-edge AHB reset at %0.2f of the core period that ended the OKAY cycle of %0d: OKAY", second, phase, first));
+          check_register(STEP_LEN, 32'd0, "STEP_LEN after a refused write");
+          repeat (40)
+            @(posedge hclk);
+          wait_register(STATUS, LEN_PENDING, LEN_PENDING, 1, $sformatf("length %0d held by the core after the reset at %0.2f of the core period", first, phase));
+          write_register(STEP_LEN, 32'(second), 1);
+        end
+
+        // the cut write is lost, and the next is taken
+        if (cut_wait) begin
+          if (error)
+            fail($sformatf("STEP_LEN write of %0d after a one-edge AHB reset at %0.2f of the core period that ended the wait state of %0d: ERROR", second, phase, first));
+          check_register(STEP_LEN, 32'(second), "STEP_LEN after the write that followed the reset");
+          wait_register(STATUS, LEN_PENDING, LEN_PENDING, 1, "length taken after the reset");
+        end
+      end
+
+      foreach (phase_hits[cut_wait][b])
+        if (phase_hits[cut_wait][b] == 0)
+          fail($sformatf("no trial with the AHB reset ending the %s in phase bin %0d of %0d", cuts[cut_wait], b, PHASE_BINS));
+      $display("one-edge AHB reset ending the %s of a STEP_LEN write: %0d trials in every eighth of the core period", cuts[cut_wait], trials);
+    end
+
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    expect_query_ready(32);
+    fill_pause = 0;
+    query_pause = 0;
+    first_step();
     finish_test();
   endtask
 
@@ -2004,6 +2227,59 @@ module berwick_attn_tb;
     end_of_test();
   endtask
 
+  // The fabric stops taking result beats after beat 60, and then takes one more after each hold,
+  // so that three, two and one beats wait. The step stays in progress and the engine awake until
+  // the last beat is taken, and the snapshot shows it within its lag.
+  task automatic test_park_result_hold();
+    attn_step step;
+    logic [31:0] data;
+    realtime address_edge;
+    longint hold_start;
+
+    wait_parked("parked before a step whose results are held back");
+    step = make_step($urandom_range(300, 1), FEW_OUTLIERS);
+    queue_step(step);
+    take_limit = QUERY_BEATS - 3;
+    write_length(step);
+    for (int left = 3; left > 0; left--) begin
+      while (!result_block)
+        @(posedge core_clk);
+
+      // held
+      hold_start = cycle;
+      while (cycle - hold_start < 400) begin
+        read_register(STATUS, data);
+        if ((data & (BUSY | PARKED)) !== BUSY)
+          fail($sformatf("STATUS reads %h %0d cycles after the fabric stopped with %0d result beats left", data, cycle - hold_start, left));
+      end
+      if (result_valid !== 1'b1)
+        fail($sformatf("result_valid %b with %0d result beats left", result_valid, left));
+      check_register(STEPS, steps_done, "STEPS with the last result beats held back");
+      check_register(STATUS, BUSY, "STATUS with the last result beats held back");
+      take_limit = left > 1 ? QUERY_BEATS - left + 1 : -1;
+      result_block = 0;
+    end
+
+    // released
+    wait_results();
+    do begin
+      ahb_edge();
+      ahb_address(0, STATUS, 3'd2);
+      @(posedge hclk);
+      address_edge = $realtime;
+      #0.2;
+      ahb_idle();
+      @(negedge hclk);
+      data = ahb_hrdata;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("STATUS read: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      if ((data & BUSY) !== 32'd0 && address_edge - last_take >= STATUS_LAG * 2.0)
+        fail($sformatf("STATUS.BUSY still set %0.1f ns after the last result beat was taken", address_edge - last_take));
+    end while ((data & BUSY) !== 32'd0);
+    check_register(STEPS, steps_done, "STEPS after the last result beat");
+    wait_parked("parked after the held result beats were taken");
+  endtask
+
   // CONTROL cleared, then set again a growing number of hclk cycles later, so that the bit
   // reaches the park controller while the engine runs, after its parked snapshot, in its idle
   // count, as the gate closes and once it is closed
@@ -2065,6 +2341,62 @@ module berwick_attn_tb;
   endtask
 
 `ifdef RTL_PROBES
+  // One-edge AHB resets at random hclk edges while a step's fill runs. After each, BEATS reads 0 or
+  // a current count, and a current count once 12 hclk cycles have passed since release.
+  task automatic test_ahb_reset_status();
+    attn_step step;
+    int resets;
+    logic [31:0] data;
+    realtime released;
+    realtime address_edge;
+    longint beats_before;
+
+    if (!$value$plusargs("resets=%d", resets))
+      resets = 60;
+    reset_all();
+    fill_gap_percent = 60;
+    step = make_step(9 * TOKENS - $urandom_range(100), FEW_OUTLIERS);
+    queue_step(step);
+    write_length(step);
+    wait_register(STATUS, LEN_PENDING, 32'd0, 40, "length taken by the fill tracker");
+    while (beats_sent < 16)
+      @(posedge core_clk);
+
+    for (int n = 0; n < resets; n++) begin
+      repeat ($urandom_range(36))
+        @(posedge hclk);
+      ahb_edge();
+      ahb_hresetn = 1'b0;
+      @(posedge hclk);
+      released = $realtime + 2.0;
+      beats_before = beats_sent;
+      #0.2;
+      ahb_hresetn = 1'b1;
+
+      for (int r = 0; r < 10; r++) begin
+        ahb_address(0, BEATS, 3'd2);
+        @(posedge hclk);
+        address_edge = $realtime;
+        #0.2;
+        ahb_idle();
+        @(negedge hclk);
+        data = ahb_hrdata;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("BEATS read after an AHB reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+        if (data == 32'd0 && address_edge - released >= STATUS_LAG * 2.0)
+          fail($sformatf("BEATS reads 0 %0.1f ns after a one-edge AHB reset was released", address_edge - released));
+        if (data != 32'd0 && (data > beats_sent || data + 64 < beats_before))
+          fail($sformatf("BEATS reads %0d after a one-edge AHB reset, with %0d beats sent before it and %0d now", data, beats_before, beats_sent));
+        @(posedge hclk);
+        #0.2;
+      end
+    end
+    $display("%0d one-edge AHB resets: %0d status snapshot takes on hclk, %0d within one core period of the core's reload", resets, status_loads, early_loads);
+    fill_gap_percent = 0;
+    wait_results();
+    finish_test();
+  endtask
+
   // STEPS across bit 19 and across the wrap, from a counter placed near each by a deposit
   task automatic test_steps_wrap();
     logic [31:0] starts [2] = '{32'h0007_FFFE, 32'hFFFF_FFFE};
@@ -2100,10 +2432,12 @@ module berwick_attn_tb;
       "park": begin
         test_park();
         test_park_disable();
+        test_park_result_hold();
         finish_test();
       end
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
+      "ahb_reset_edge": test_ahb_reset_edge();
       "stress": test_stress();
       "mirror": test_mirror();
       "ranges": test_ranges();
@@ -2133,6 +2467,7 @@ module berwick_attn_tb;
       "park_wake_control": begin test_park_wake_control(); finish_test(); end
 `ifdef RTL_PROBES
       "steps_wrap": test_steps_wrap();
+      "ahb_reset_status": test_ahb_reset_status();
 `endif
       default: fail({"unknown test ", test_name});
     endcase
