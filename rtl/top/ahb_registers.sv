@@ -103,7 +103,7 @@ module ahb_registers (
   assign length_pending = length_request || length_taken;
   assign length_write = access_valid && access_write && !access_bad_size && access_word == WORD_STEP_LEN;
   assign length_refused = length_pending || core_reset || hwdata[15:0] == 16'd0;
-  assign length_accept = length_write && !length_refused;
+  assign length_accept = length_write && !length_refused && hresetn;
   assign error_start = (access_valid && access_bad_size) || length_error;
 
   assign hreadyout = !(length_write || error_start);
