@@ -9,8 +9,10 @@ interface", and the bench run named covers it. Gating ``core_clk`` at its root
 for parking, after the top parked at 51.7% of its full-load power against the
 15% limit, was reviewed in the same way, and its cases are P1 to P6. The
 register bit that keeps ``core_clk`` running, made as an ECO on release 1.1's
-top for release 1.2, was reviewed in the same way, and its cases are E1 to
-E4.
+top for release 1.2 and part of the RTL from release 1.3, was reviewed in the
+same way, and its cases are E1 to E4. D1 to D4 are defects found in release
+1.2 and mended in release 1.3. Each of their tests fails on release 1.2's
+RTL or views.
 Bench runs are selected by the plusargs listed in design.json.
 
 .. list-table::
@@ -217,13 +219,12 @@ Bench runs are selected by the plusargs listed in design.json.
        synchronizer output stuck at 1 keeps the engine from parking, one stuck
        at 0 removes the fallback, and no scan pattern reaches either.
      - serious
-     - The new flops are scan flops stitched between their nearest
-       neighbours on the same clock branch: the register bit on chain 19, the
-       synchronizer's flops on chain 17 between the park controller's count
-       flops. No chain ends on the first stage.
-     - Scan shift simulation through every chain of the ECO's netlist
-       (``make eco-checks``): 20 chains pass, chain 17 grew from 4,026 to
-       4,028 flops and chain 19 from 132 to 133
+     - The new flops are scan flops. In release 1.2's ECO they were stitched
+       between their nearest neighbours on the same clock branch, and from
+       release 1.3 the layout stitches them with every other flop. No chain
+       ends on the first stage.
+     - Scan shift simulation through every chain of the final netlist
+       (``make check-scan``): 20 chains pass
    * - E2
      - Copying whole fan-in cones of the changed registers and outputs into
        the database would count the idle count's, read bit 0's and the gate
@@ -234,9 +235,10 @@ Bench runs are selected by the plusargs listed in design.json.
        write decode, the synchronizer, one term into the quiet term, one into
        the sequencer's idle clear and one into read bit 0. The gate enable's
        level is untouched. The result is proved equal to the patched RTL.
-     - The ECO's ``[frozen]`` figures (18 cells added, none moved, resized or
-       removed), its equivalence checks, and the clock check of the park
-       gate's enable and the pin registers
+       From release 1.3 the bit is laid out from the RTL with the rest.
+     - Release 1.2's ``[frozen]`` figures (18 cells added, none moved, resized
+       or removed) and equivalence checks; from release 1.3, equivalence and
+       the clock check of the park gate's enable and the pin registers
    * - E3
      - No event refreshed ``STATUS.PARKED`` after a wake by the bit alone, the
        first wake source with no traffic, so STATUS could report parked while
@@ -262,3 +264,53 @@ Bench runs are selected by the plusargs listed in design.json.
        ``CONTROL`` at 0 after release and the engine parked after the step,
        and a ``CONTROL`` write and read in the first cycles after release.
        Run ``+test=park_reset``: the same while parked
+   * - D1
+     - PARK followed in the next cycle by STATS or READ: the command sits in
+       the partition's input register as the clock stops, its last gated
+       edge decodes it, and no reply comes until another valid restarts the
+       clock. A fill beat caught the same way reached its memory up to 21
+       edges after the pin.
+     - serious
+     - The clock stops only with the three input valid registers clear.
+     - ``make ci-probes``: the partition's park bench sends STATS, READ, a
+       tile's fill beats and query words one and two cycles after PARK and
+       requires the running latency, and a clock check bound into every
+       partition of the probe runs fails if the clock stops with a valid
+       in an input register
+   * - D2
+     - Result beats held back at the end of a step: ``STATUS`` reads BUSY 0
+       and PARKED 1 while 1 to 3 beats wait with ``result_valid`` high.
+     - minor
+     - The result buffer's empty flag enters the status's busy and the
+       sequencer's activity, so the engine parks only once the last beat is
+       taken.
+     - Bench run ``+test=park``: three, two and one beats held for 400
+       cycles each with ``STATUS`` read throughout, then BUSY 0 within 12
+       ``hclk`` cycles of the last take
+   * - D3
+     - An ``ahb_hresetn`` for one edge at the end of a ``STEP_LEN`` write's
+       ``OKAY`` cycle: the bus side drops the request while the core's
+       acknowledge is on its way, accepts a second length, and the old
+       acknowledge ends its request, so the core runs the first length and
+       the fabric waits for ever. The status take can likewise load a
+       snapshot that the core is reloading.
+     - serious
+     - The bus reset leaves an accepted length's request up until the core
+       takes it, and a write whose wait state ends at the reset edge is not
+       accepted. The core reloads its snapshot only ten ``core_clk`` cycles
+       after its request fell, once the bus side's synchronized copy has
+       caught up.
+     - Bench run ``+test=ahb_reset_edge`` with ``+cut=okay`` and
+       ``+cut=wait``: 24 one-edge resets each, three in every eighth of the
+       core period. Probe runs ``+test=ahb_reset_status`` (60 one-edge
+       resets in mid-fill) with and without ``+late_sync``, which makes a
+       synchronizer resolve a cycle late, and a check in every probe run
+       that no snapshot is taken within one core period of its reload
+   * - D4
+     - The top's hand-off SDC gave the stream inputs a min input delay of
+       -16 ps, the flow's hold margin, where sign-off used 0.
+     - serious
+     - The mode writer clears the flow-only margin with the other flow-only
+       settings.
+     - ``make check-views`` compares every port's delays in each written
+       SDC with the budgets of "Berwick-ATTN integration notes"
