@@ -300,9 +300,9 @@ Bench runs are selected by the plusargs listed in design.json.
        accepted. The core reloads its snapshot only ten ``core_clk`` cycles
        after its request fell, once the bus side's synchronized copy has
        caught up.
-     - Bench run ``+test=ahb_reset_edge`` with ``+cut=okay`` and
-       ``+cut=wait``: 24 one-edge resets each, three in every eighth of the
-       core period. Probe runs ``+test=ahb_reset_status`` (60 one-edge
+     - Bench run ``+test=ahb_reset`` (test ``ahb_reset_edge``): 24
+       one-edge resets that end the ``OKAY`` cycle and 24 that end the wait
+       state, three of each in every eighth of the core period. Probe runs ``+test=ahb_reset_status`` (60 one-edge
        resets in mid-fill) with and without ``+late_sync``, which makes a
        synchronizer resolve a cycle late, and a check in every probe run
        that no snapshot is taken within one core period of its reload
