@@ -65,16 +65,6 @@ port whose input or output delay in the SDC differs from its budget in
 record "Hand-off views" every read passed, with setup and hold within
 0.1 ps of the flow's own figures at the top.
 
-Release 1.2's top is release 1.1's with the park-disable ECO. ``make eco``
-writes its views into build/views/berwick_attn_park_disable/ under the same
-names, from the ECO's final database (``make views`` still writes release
-1.1's). The ECO changes no port, pin shape, pin order or outline of the top,
-and no placed cell of release 1.1 moves; the sign-off command's ``[frozen]``
-check compares the two. Its new register file flop, synchronizer and 15
-gates sit beside the register file and the park controller, and no path
-that reaches a port changes but read data bit 0, which gains one AO21 ahead
-of its output buffer. The partition and its views are release 1.1's.
-
 The memories have no layout in the kit. Their cells in both GDS files are
 empty, and the real macros' layout must be merged before tape-out. Their
 timing models have a typical view only, which every corner uses.
@@ -378,7 +368,7 @@ states in full. Seen from the ports:
   synchronizers of the core's requests run on the ungated clock, and
   ``ahb_hresetn`` forces every ``hclk`` gate on.
 
-Release 1.2 adds ``CONTROL.PARK_DISABLE`` at 0x018 (see "Berwick-ATTN
+``CONTROL.PARK_DISABLE`` at 0x018 (see "Berwick-ATTN
 interface", Parking), which keeps the clock running while it is 1, as a
 fallback should parking misbehave in the chip and for stretches in which the
 fabric knows that steps follow back to back. With the bit at 1 every latency
@@ -737,3 +727,14 @@ What was not checked
   ``STEPS`` count. A sixth, a term of the park controller that its idle
   input already holds, is proved equivalent in some runs and not in others
   (24 of 30 then).
+- The testbench's ``+seed`` does not seed the simulator's random numbers,
+  so runs of one test with different seeds draw the same stimulus.
+- The testbench draws key scales from 2^-7 to just under 2^-3 and holds the
+  results to the 2% bound, although the specification states the bound
+  only for key scales below 2^-4.
+- The core's status guard of ten ``core_clk`` cycles (7.4 ns) covers a
+  stale synchronized request of at most three ``hclk`` cycles (6 ns) at the
+  rated periods only. A slower ``hclk`` needs a longer guard.
+- The probe runs reach into the design by name (the partition's input
+  valid registers and clock enable, the status handshake's load and take,
+  the synchronizers' first stages), and a renamed signal stops their build.
