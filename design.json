@@ -81,8 +81,6 @@
       "+test=park +seed=4",
       "+test=core_reset +seed=5",
       "+test=ahb_reset +seed=6",
-      "+test=ahb_reset_edge +cut=okay +seed=14",
-      "+test=ahb_reset_edge +cut=wait +seed=16",
       "+test=stress +seed=7",
       "+test=mirror +seed=8",
       "+test=ranges +seed=9",

@@ -1414,7 +1414,7 @@ module berwick_attn_tb;
     beats_allowed += last.tile_count() * TILE_BEATS;
     check_register(STEP_LEN, 32'(last.length), "STEP_LEN written in the first cycle");
     wait_results();
-    finish_test();
+    end_of_test();
   endtask
 
   // phase of the latest hclk edge in the core period
@@ -2436,7 +2436,10 @@ module berwick_attn_tb;
         finish_test();
       end
       "core_reset": test_core_reset();
-      "ahb_reset": test_ahb_reset();
+      "ahb_reset": begin
+        test_ahb_reset();
+        test_ahb_reset_edge();
+      end
       "ahb_reset_edge": test_ahb_reset_edge();
       "stress": test_stress();
       "mirror": test_mirror();
