@@ -55,12 +55,15 @@ export SCAN_CHAINS = core_clk {16 17 18} hclk {19}
 
 # clock tree: the query buffer joins the register tree, budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree builder spends skew on timing unless it is bounded; the port
-# registers must stay within 30 ps of the mean arrival.
+# The tree builder spends skew on timing unless it is bounded. At a limit of
+# 30 ps it kept 52 ps back for that skew and for routing (CTS-0911), and its
+# tree came out 76 ps deeper, with the latest register past the park gate's
+# 550 ps at SS; at 60 ps it spent none, and the port registers stay within
+# 12 ps of each other.
 # SLVT clock buffers: the park gate's enable is captured one period after
 # the pin registers launch it, which holds the tree's insertion below 550 ps
 # at SS (the partition's own tree went from 414 to 288 ps mean)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
 	-buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
 	-root_buf BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL = $(SCRIPTS)/clock_tree_before.tcl
