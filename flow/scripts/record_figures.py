@@ -2,22 +2,28 @@
 """Write runs/signoff.csv, the figures that the sign-off command's record
 check compares a whole run against, from the reports of each level's whole
 run. The rows already in the file name the figures; only their values are
-written. Usage: record_figures.py CSV LEVEL=REPORT [LEVEL=REPORT ...]"""
+written. With --partial a report of a run that left checks out is taken
+too, as long as it holds every figure that the file names for its level.
+Usage: record_figures.py [--partial] CSV LEVEL=REPORT [LEVEL=REPORT ...]"""
 import csv
 import json
 import sys
 
 
 def main():
-    if len(sys.argv) < 3:
+    arguments = sys.argv[1:]
+    partial = arguments[:1] == ["--partial"]
+    if partial:
+        arguments = arguments[1:]
+    if len(arguments) < 2:
         sys.exit(__doc__)
-    path = sys.argv[1]
+    path = arguments[0]
     figures = {}
-    for argument in sys.argv[2:]:
+    for argument in arguments[1:]:
         level, report = argument.split("=", 1)
         with open(report) as handle:
             data = json.load(handle)
-        if data.get("not_run"):
+        if data.get("not_run") and not partial:
             sys.exit(f"record figures: {report} is not a whole run (not run: {', '.join(data['not_run'])})")
         figures[level] = data["figures"]
     with open(path) as handle:
