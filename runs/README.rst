@@ -686,3 +686,42 @@ Cells exclude taps and fill.
      - 45,795
      - 1,736
      - Release 1.1: clean-checkout sign-off of the seventh layout
+   * - Release 1.2, ECO (clean checkout)
+     - 07b8c1c
+     - berwick_attn
+     - SIGNOFF FAIL (mutants, 25 of 30, before its pending row)
+     - +7.7
+     - 0
+     - +4.4
+     -
+     - 0
+     - 263,455
+     - 45,813
+     - 1,736
+     - Release 1.2: clean-checkout sign-off with the park-disable ECO
+   * - Release 1.3 development, top with -max_skew 30
+     - e7dce14
+     - berwick_attn
+     - whole run stopped before DRC; design, rtl and the clock check missed
+     -
+     -
+     -
+     -
+     -
+     - 263,455
+     -
+     -
+     - Release 1.3: four repairs and a new layout of both levels
+   * - Release 1.3, partition (clean checkout)
+     - 7d0db8c
+     - attn_part
+     - SIGNOFF PASS
+     - +13.5
+     - 0
+     - +6.4
+     -
+     - 0
+     - 53,761
+     - 118,619
+     - 4,283
+     - Release 1.3: four repairs and a new layout of both levels
