@@ -9,14 +9,15 @@ pin is on the south edge and the supplies are the M9 straps. The block runs
 Its ports, registers and transfer rules are in "Berwick-ATTN interface" and
 its function in "Berwick-ATTN specification".
 
-The design is not signed off. The partition passes sign-off. The top passes
-every check but the mutation score of its bench, 25 of 30 mutants caught
-against 26 (see "What was not checked"). The figures below come from the runs
-named with them, most from the record "Release 1.1: clean-checkout sign-off
-of the seventh layout" (a clean-checkout ``make signoff`` at commit 8b8a6ce,
-which built the seventh layout). Those in generated tables are written by
-make targets from the reports and are refreshed with them; the prose names
-the run of each other figure.
+The design is not signed off. The partition passes sign-off. The top is
+open on the mutation score of its bench, 25 of 30 mutants caught against
+26, and flat timing across both levels misses by 4.03 ps on one stream
+input at SS (see "What was not checked"). The figures below come from the
+runs named with them, most from the record "Release 1.3: four repairs and a
+new layout of both levels" (a clean-checkout ``make signoff`` at commit
+7d0db8c). Those in generated tables are written by make targets from the
+reports and are refreshed with them; the prose names the run of each other
+figure.
 
 Views
 -----
@@ -95,49 +96,49 @@ and ``u_part3`` MY, so that every partition's pins face the spine.
      - 283
      - east
      - M4
-     - y 72.8 to 207.7
+     - y 74.4 to 214.5
      - in
    * - ``fill_*``
      - 523
      - east
      - M4
-     - y 82.3 to 152.4
-     - in
-   * - ``cmd_*``
-     - 68
-     - east
-     - M4
-     - y 97.3 to 143.2
+     - y 90.3 to 160.5
      - in
    * - ``prt_*``
      - 130
      - east
      - M4
-     - y 99.1 to 145.7
+     - y 97.3 to 139.1
      - out
    * - ``scan_*``
      - 8
      - east
      - M4
-     - y 106.7 to 136.1
+     - y 103.3 to 104.0
      - in, out
+   * - ``scan_en``
+     - 1
+     - east
+     - M4
+     - y 104.1 to 104.1
+     - in
    * - ``core_clk``
      - 1
      - east
      - M4
      - y 121.5 to 121.5
      - in
-   * - ``scan_en``
-     - 1
-     - east
-     - M4
-     - y 135.8 to 135.8
-     - in
    * - ``core_rst``
      - 1
      - east
      - M4
-     - y 139.0 to 139.0
+     - y 139.2 to 139.2
+     - in
+   * - ``cmd_*``
+     - 68
+     - east
+     - M4
+     - y 139.3 to 145.7
      - in
    * - ``VDD``
      - 46 shapes
@@ -174,19 +175,19 @@ and ``u_part3`` MY, so that every partition's pins face the spine.
      - 94
      - south
      - M3, M5, M7
-     - x 227.1 to 296.2
+     - x 227.1 to 296.3
      - in, out
    * - ``result_*``
      - 259
      - south
      - M3, M5, M7
-     - x 229.1 to 269.2
+     - x 228.9 to 270.4
      - in, out
    * - ``fill_*``
      - 515
      - south
      - M3, M5, M7
-     - x 242.8 to 274.3
+     - x 244.0 to 295.3
      - in, out
    * - ``core_clk``
      - 1
@@ -197,27 +198,27 @@ and ``u_part3`` MY, so that every partition's pins face the spine.
    * - ``scan_en``
      - 1
      - south
-     - M7
-     - x 262.7 to 262.7
-     - in
-   * - ``core_rst_n``
-     - 1
-     - south
-     - M7
-     - x 269.7 to 269.7
-     - in
-   * - ``hclk``
-     - 1
-     - south
-     - M3
-     - x 270.5 to 270.5
+     - M5
+     - x 264.1 to 264.1
      - in
    * - ``query_*``
      - 259
      - south
      - M3, M5, M7
-     - x 274.9 to 292.4
+     - x 272.1 to 292.8
      - in, out
+   * - ``core_rst_n``
+     - 1
+     - south
+     - M3
+     - x 283.2 to 283.2
+     - in
+   * - ``hclk``
+     - 1
+     - south
+     - M7
+     - x 284.4 to 284.4
+     - in
    * - ``VDD``
      - 96 shapes
      - over the core
@@ -233,7 +234,7 @@ and ``u_part3`` MY, so that every partition's pins face the spine.
 
 .. pins end
 
-Made by ``make pin-table`` from the LEF views of the release 1.1 build (the seventh layout).
+Made by ``make pin-table`` from the LEF views of the release 1.3 build.
 The top
 routes M1 to M7 and crosses the partitions on M7 only. The partitions route
 M1 to M6. M8 and M9 carry the top's supply mesh.
@@ -379,7 +380,7 @@ group grows by the bit's two synchronizer flops, to 26.
 
 The insertion below the gate to the top's port registers must stay under
 550 ps at SS so that the wake path closes; the top's latest register reads
-520.5 ps at SS in ``make check-clocks`` of release 1.1, and the idle
+479.5 ps at SS in ``make check-clocks`` of release 1.3, and the idle
 figures are in "Analyses".
 
 Timing exceptions
@@ -499,10 +500,12 @@ Liberty view gives it at the slew of the pin, the arrival at the four pins in
 the present top and both distances are given in "Analyses" (rows "Partition
 clock pins" and "Skew at the port registers"). The tree builder counts a
 partition's insertion only in part, so after the tree the top's flow puts a
-chain of clock buffers ahead of each partition pin until the pin's arrival
-plus the view's insertion meets the mean arrival of the top's registers
-(flow/scripts/partition_balance.tcl, from the seventh layout on; record
-"Seventh layout: partition clock pins balanced").
+chain of clock buffers ahead of each partition pin that arrives early, until
+the pin's arrival plus the view's insertion meets the mean arrival of the
+top's registers (flow/scripts/partition_balance.tcl; record "Seventh
+layout: partition clock pins balanced"). In release 1.3 no pin arrived
+early: each partition's registers lie 11 to 13 ps after the mean of the
+top's at SS, within the 30 ps that the port registers allow.
 
 The partition's sign-off checks its side of every budget, and only flat
 timing sees whether the top keeps to its side. The table gives the slack
@@ -571,8 +574,13 @@ Setup slack at SS and hold slack at FF in ps, mode func, of the run "Release 1.1
 .. budget slack end
 
 ``core_clk`` and ``scan_en`` have no data budget. In mode ``shift`` the least
-flat slack over the whole design is 415.9 ps of setup at SS and 3.9 ps of
-hold at FF (release 1.1, ``make check-flat-timing``).
+flat slack over the whole design is 426.2 ps of setup at SS and 4.3 ps of
+hold at FF (release 1.3, ``make check-flat-timing``). In mode ``func`` the
+stream input ``fill_data[383]`` misses setup at SS by 4.03 ps in flat
+timing. Read flat, the stream budgets count from the register nearest the
+mean arrival over every register, and the partitions' registers move that
+reference from 463.6 ps, the top's own mean, to 469.0 ps. Sign-off, which
+counts the budgets from the top's own registers, passes.
 
 The Liberty views are written without derates and without the port drivers.
 The top derates the view's arcs as it derates any cell, so a derated view
@@ -590,7 +598,7 @@ leave out:
 Analyses
 --------
 
-Each figure is from the run named, on the seventh layout (release 1.1). Figures
+Each figure is from the run named, on the layout of release 1.3. Figures
 that rest on the memories' typical-only models or on the requirements' memory
 power estimates are estimates. That covers both drop figures, both full-load
 figures, and every path through a memory. The top's sign-off also counts
@@ -710,11 +718,10 @@ What was not checked
   hand-off SDC files were not read by sign-off, which derives its modes
   from the constraints.
 - Crosstalk was not analyzed at either level or in flat timing.
-- The DRC deck judges a sample of windows on each run: 115 of the
-  partition's 575 and 541 of the top's 2,703 in the whole runs of
-  release 1.1, and as many again in a second draw on the same GDS
-  (``--seed 2``), which passed too. Most windows of the top were judged by
-  neither draw.
+- The DRC deck judges a sample of windows on each run, about a fifth of
+  each level's windows. Release 1.1's layout also passed a second draw
+  (``--seed 2``); release 1.3's was judged by one draw only, so most
+  windows of the top were not judged.
 - The memories' layout is absent from the GDS, and their timing rests on a
   typical view.
 - Electromigration of the supply straps was not analyzed.
@@ -722,7 +729,7 @@ What was not checked
   because the analyzer passes no clock through a gate whose test enable is
   held at 1.
 - The top's mutation score is 83% (25 of 30) against 85% (open) in
-  release 1.1. The five survivors change no port in any run the bench can
+  releases 1.1 to 1.3. The five survivors change no port in any run the bench can
   make: four memory wrappers' read-capture enables and bit 19 of the
   ``STEPS`` count. A sixth, a term of the park controller that its idle
   input already holds, is proved equivalent in some runs and not in others
@@ -738,3 +745,5 @@ What was not checked
 - The probe runs reach into the design by name (the partition's input
   valid registers and clock enable, the status handshake's load and take,
   the synchronizers' first stages), and a renamed signal stops their build.
+- Flat timing of mode ``func`` at SS misses by 4.03 ps on ``fill_data[383]``
+  (signoff/pending), as described under "Partition abstract".
