@@ -516,7 +516,7 @@ absorb ("Berwick-ATTN bus plan", Port budget).
 
 .. budget slack begin
 
-Setup slack at SS and hold slack at FF in ps, mode func, of the run "Release 1.1: clean-checkout sign-off of the seventh layout", made by ``make analysis-figures`` from the reports of ``make check-flat-timing``.
+Setup slack at SS and hold slack at FF in ps, mode func, of the run "Release 1.3: four repairs and a new layout of both levels", made by ``make analysis-figures`` from the reports of ``make check-flat-timing``.
 
 .. list-table::
    :header-rows: 1
@@ -529,47 +529,47 @@ Setup slack at SS and hold slack at FF in ps, mode func, of the run "Release 1.1
      - ``u_part3`` (MY, north)
      - Least
    * - ``fill_*``
-     - 197.7 / 70.1
-     - 94.8 / 128.4
-     - 171.6 / 63.2
-     - 93.6 / 137.2
-     - 93.6 / 63.2
+     - 214.6 / 78.6
+     - 63.5 / 155.1
+     - 212.6 / 68.4
+     - 65.1 / 157.8
+     - 63.5 / 68.4
    * - ``qry_*``
-     - 140.3 / 97.1
-     - 100.5 / 129.2
-     - 209.0 / 59.4
-     - 104.7 / 109.7
-     - 100.5 / 59.4
+     - 164.8 / 86.5
+     - 89.1 / 126.4
+     - 177.6 / 68.4
+     - 90.9 / 111.2
+     - 89.1 / 68.4
    * - ``cmd_*``
-     - 265.9 / 68.8
-     - 179.6 / 65.4
-     - 286.2 / 59.1
-     - 120.1 / 67.8
-     - 120.1 / 59.1
+     - 167.5 / 65.1
+     - 106.9 / 61.1
+     - 298.1 / 63.2
+     - 159.4 / 62.8
+     - 106.9 / 61.1
    * - ``core_rst``
-     - 234.0 / 102.7
-     - 137.2 / 159.1
-     - 250.3 / 90.6
-     - 138.9 / 157.5
-     - 137.2 / 90.6
+     - 227.0 / 122.1
+     - 178.4 / 173.3
+     - 228.8 / 120.7
+     - 179.8 / 172.1
+     - 178.4 / 120.7
    * - ``scan_in*``
-     - 205.8 / 59.9
-     - 138.1 / 115.5
-     - 172.8 / 47.2
-     - 157.3 / 117.1
-     - 138.1 / 47.2
+     - 257.0 / 36.5
+     - 172.1 / 124.4
+     - 255.3 / 32.1
+     - 152.4 / 128.7
+     - 152.4 / 32.1
    * - ``prt_*``
-     - 264.2 / 20.3
-     - 139.1 / 70.3
-     - 247.7 / 34.8
-     - 164.3 / 61.0
-     - 139.1 / 20.3
+     - 285.2 / 23.6
+     - 129.2 / 63.7
+     - 186.4 / 22.5
+     - 137.0 / 71.0
+     - 129.2 / 22.5
    * - ``scan_out*``
-     - 317.1 / 86.9
-     - 219.7 / 177.4
-     - 328.0 / 89.4
-     - 209.6 / 163.0
-     - 209.6 / 86.9
+     - 153.8 / 128.3
+     - 78.1 / 200.0
+     - 154.4 / 127.2
+     - 68.8 / 204.3
+     - 68.8 / 127.2
 
 .. budget slack end
 
@@ -607,7 +607,7 @@ top's drop is an estimate too.
 
 .. analysis figures begin
 
-Figures of the run "Release 1.1: clean-checkout sign-off of the seventh layout", made by ``make analysis-figures``.
+Figures of the run "Release 1.3: four repairs and a new layout of both levels", made by ``make analysis-figures``.
 
 .. list-table::
    :header-rows: 1
@@ -620,82 +620,82 @@ Figures of the run "Release 1.1: clean-checkout sign-off of the seventh layout",
      - Method
    * - Static drop
      - ``attn_part``
-     - VDD 0.41%, VSS 0.58%, estimate
+     - VDD 0.38%, VSS 0.41%, estimate
      - 0.7%
      - sign-off drop check, feeds at the M6 pins; memory power estimated
    * - Static drop
      - ``berwick_attn``
-     - VDD 1.47%, VSS 1.01%, estimate
+     - VDD 1.48%, VSS 1.01%, estimate
      - 2.3%
      - sign-off drop check, feeds at the bumps, each partition at its own run's power; memory power estimated
    * - Static drop
      - sum
-     - VDD 1.88%, VSS 1.58%, estimate
+     - VDD 1.87%, VSS 1.42%, estimate
      - 3%
      - ``make check-ir-sum`` on the two reports
    * - Full-load power at TT
      - ``attn_part``
-     - 145.2 mW, of which 87.1 mW in memories, estimate
+     - 146.1 mW, of which 86.9 mW in memories, estimate
      -
      - sign-off power check over the sustained window; memory power estimated
    * - Full-load power at TT
      - ``berwick_attn``
-     - 593.6 mW, of which 587.1 mW in memories and partitions, estimate
+     - 596.5 mW, of which 590.6 mW in memories and partitions, estimate
      -
      - sign-off power check over the sustained window; memory power estimated
    * - Idle against full load, standard cells at TT
      - ``attn_part``
-     - 0.9% (0.525 of 58.854 mW, worst of 4 instances)
+     - 0.9% (0.541 of 59.784 mW, worst of 4 instances)
      - 15%
      - ``make check-idle-power``, parked and sustained windows of the workload
    * - Idle against full load, standard cells at TT
      - ``berwick_attn``
-     - 11.1% (0.759 of 6.823 mW)
+     - 9.6% (0.599 of 6.254 mW)
      - 15%
      - ``make check-idle-power``, parked and sustained windows of the workload
    * - SLVT share of cells
      - ``attn_part``
-     - 13.1% of 116,948
+     - 13.9% of 118,619
      - 35%
      - ``make check-vt`` on the final netlist
    * - SLVT share of cells
      - ``berwick_attn``
-     - 17.9% of 45,795
+     - 18.0% of 45,750
      - 35%
      - ``make check-vt`` on the final netlist
    * - Clock insertion, ``core_clk``
      - ``attn_part``
-     - 286.5 ps at SS, 225.4 at TT, 193.2 at FF (mean of the registers)
+     - 286.0 ps at SS, 224.1 at TT, 191.2 at FF (mean of the registers)
      -
      - sign-off clock check
    * - Skew at the port registers
      - ``attn_part``
-     - 10.0 ps at SS and 17.6 ps at FF from the mean; 17.0 ps in sign-off at FF
+     - 11.1 ps at SS and 15.2 ps at FF from the mean; 15.1 ps in sign-off at FF
      - 30 ps; 37.0 ps in sign-off
      - ``make check-clocks``, sign-off clock check
    * - Clock insertion, ``core_clk``
      - ``berwick_attn``
-     - 520.5 ps at SS, 413.1 at TT, 356.5 at FF (mean of the top's registers)
+     - 476.2 ps at SS, 381.1 at TT, 331.3 at FF (mean of the top's registers)
      -
      - sign-off clock check
    * - Skew at the port registers
      - ``berwick_attn``
-     - 15.6 ps in sign-off at FF; registers facing a partition within 14.4 ps (SS) and 20.4 ps (FF) of its insertion
+     - 10.4 ps in sign-off at FF; registers facing a partition within 23.0 ps (SS) and 23.8 ps (FF) of its insertion
      - 37.0 ps; 30 ps
      - sign-off clock check, ``make check-clocks``
    * - Clock insertion, ``hclk``
      - ``berwick_attn``
-     - 132.5 ps at SS, 98.8 at TT, 81.3 at FF
+     - 81.6 ps at SS, 61.3 at TT, 50.4 at FF
      -
      - sign-off clock check
    * - Partition clock pins
      - ``berwick_attn``
-     - reached at 225.5 to 239.8 ps (SS) and 159.2 to 168.1 ps (FF); the partition's view adds 279.3 ps (SS) and 189.8 ps (FF) to its registers
+     - reached at 195.1 to 196.8 ps (SS) and 134.4 to 139.5 ps (FF); the partition's view adds 279.8 ps (SS) and 195.5 ps (FF) to its registers
      -
      - ``make check-clocks``, the view's clock tree paths at the pin's slew
    * - Utilization
      - ``attn_part``
-     - 51.2% of the core less macros, 64.8% with memories
+     - 51.5% of the core less macros, 65.1% with memories
      - 72% (placement density)
      - ``make check-clocks``, from the routed database
    * - Utilization
