@@ -725,3 +725,16 @@ Cells exclude taps and fill.
      - 118,619
      - 4,283
      - Release 1.3: four repairs and a new layout of both levels
+   * - Release 1.3, top (clean checkout)
+     - 7d0db8c
+     - berwick_attn
+     - SIGNOFF OPEN (mutants, 25 of 30); flat timing -4.03 ps
+     - +2.9
+     - 0
+     - +2.8
+     -
+     - 0
+     - 263,455
+     - 45,750
+     - 1,758
+     - Release 1.3: four repairs and a new layout of both levels

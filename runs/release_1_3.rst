@@ -88,3 +88,74 @@ adds, so the top's ``power_mw`` row kept release 1.1's whole-run figure.
 
 The first CI dry run (``.ci/run`` on a clean clone of commit d537ff7 with an
 empty HOME) passed in 33 min 14 s.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit 7d0db8c, with
+build/ on an empty folder, ran from 02:38 to 04:45 UTC on 2026-12-25 and
+exited 2, on flat timing alone. Its databases equal the development builds'
+by SHA-256 (6_final netlist and DEF of both levels).
+
+::
+
+   SIGNOFF PASS attn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN berwick_attn (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       20 of 20 items passed
+           power_mw: 596.5, recorded as 593.57 (within 11.9)
+   flat timing func slow: FAIL, 1 endpoints with negative slack that no known item names (0 known)
+   negative setup     -4.03   u_fill_tracker.beat_data[383]$_DFF_P_/D
+   VDD           0.384%        1.482%    1.866%    3.0%  pass
+   VSS           0.411%        1.011%    1.423%    3.0%  pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - Partition setup at SS, hold at FF
+     - +24.4 ps, +6.4 ps
+     - +13.5 ps, +6.4 ps
+   * - Top setup at SS, hold at FF (sign-off)
+     - +7.3 ps, +4.4 ps
+     - +2.9 ps, +2.8 ps
+   * - Flat timing, func, setup at SS and hold at FF
+     - +13.97 ps, +3.87 ps
+     - -4.03 ps, +4.25 ps
+   * - Latest register on ``core_clk`` at SS
+     - 520.5 ps
+     - 479.5 ps
+   * - Power, partition and top
+     - 145.2 mW, 593.6 mW
+     - 146.1 mW, 596.5 mW
+   * - Drop sum, VDD and VSS
+     - 1.89%, 1.58%
+     - 1.87%, 1.42%
+   * - Idle against full load, top
+     - 11.1%
+     - 9.6%
+   * - Hold buffers, partition and top
+     - 4,572 and 1,736
+     - 4,283 and 1,758
+   * - Top mutants
+     - 25 of 30
+     - 25 of 30
+
+The flat-timing miss is a stream input into its pin register. Read flat,
+the stream budgets count from the register nearest the mean arrival over
+every register. With no balance stages ahead of the partitions' clock pins,
+their registers lie 11 to 13 ps after the top's own at SS, and move that
+reference from 463.6 ps to 469.0 ps. Sign-off's slack of the top, which
+counts the budgets from the top's own registers, passes at +2.9 ps. The
+miss stands in signoff/pending; its cause is the balance between the two
+trees.
+
+After the run ``make views`` wrote the hand-off views, and ``make
+check-views`` passed all six reads with the budget comparison (1,013 to
+1,168 port budgets each; the top's func SDC holds no -16 ps delay). The
+same comparison failed on a func SDC written by the former mode writer
+from the development build: ``min input delay -16.0 ps on fill_last, budget
+0 ps``. runs/signoff.csv was then written from both whole runs.
+
+The DRC deck judged one draw of windows, and no second draw was made.
