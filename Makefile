@@ -15,6 +15,8 @@ TOP_RESULTS = $(TOP)/results/asap7/berwick_attn/base
 ABSTRACT_STAGE ?= 6_final
 PART_VIEWS = $(PART)/views/attn_part.lef \
 	$(foreach corner,slow typical fast,$(PART)/views/attn_part_$(corner).lib)
+# the mean clock arrival over the partition's registers, for the top's balance
+PART_INSERTION = $(foreach corner,slow typical fast,$(PART)/views/attn_part_$(corner).insertion)
 
 STAGES = synth floorplan place cts route final gds
 
@@ -78,10 +80,10 @@ final-berwick_attn: final-attn_part
 # the slow corner's clock to output.
 .PHONY: abstract-attn_part
 abstract-attn_part: $(PART_VIEWS)
-$(PART_VIEWS) &: $(PART_RESULTS)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl constraints/attn_part.sdc
+$(PART_VIEWS) $(PART_INSERTION) &: $(PART_RESULTS)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl constraints/attn_part.sdc
 	mkdir -p $(PART)/views
 	for corner in fast typical slow; do \
-		$(call layout,attn_part) CORNERS=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) TIMING_VIEW=1 VIEWS=$(PART)/views \
+		$(call layout,attn_part) CORNERS=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) TIMING_VIEW=1 INSERTION_VIEW=1 VIEWS=$(PART)/views \
 			RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 

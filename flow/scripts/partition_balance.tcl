@@ -1,17 +1,27 @@
-# A partition's registers lie a whole partition tree below its clock pin:
-# its timing view gives that tree as the earliest and latest clock tree path
-# against the slew at the pin. The tree builder takes the pin for a sink of
-# its own and does not count that insertion in full, so the partitions'
-# registers come out earlier than the spine registers that face them. A chain
-# of buffers ahead of each partition's clock pin brings the pin's arrival
-# plus the midpoint of the view's insertion to the mean arrival of the top's
-# registers.
+# A partition's registers lie a whole partition tree below its clock pin.
+# The tree builder takes the pin for a sink of its own and balances it only
+# within its skew limit, so the partitions' registers can come out earlier or
+# later than the top's own registers, and a flat reading of the chip, whose
+# port budgets count from the mean over every register, moves with them.
+# This step brings each partition's registers, the pin's arrival plus the
+# mean insertion behind it, and the mean arrival of the top's registers
+# together:
+# - where the partitions are late on average, the top's registers come later
+#   as a whole, by resized buffers in the chains that end each branch of the
+#   tree off the partitions' path;
+# - a partition that is early gets a chain of buffers ahead of its pin.
+#
+# The mean insertion behind the pin comes from the partition's routed
+# database (the .insertion file beside each timing view), taken to the
+# pin's slew here by the view's tables. The midpoint of the view's earliest
+# and latest tree path, which this step took before, lies above that mean
+# (in release 1.3 by 3.6 ps at SS and 11.5 ps at FF), and with it the
+# partitions of release 1.3 read 15 to 17 ps late here and 1.5 to 5.8 ps
+# late in flat timing.
 #
 # The session holds the slow and the fast corner, and a pin's early and late
 # arrivals are then the fast corner's early and the slow corner's late. The
-# balance is struck on the mean of the two corners: with the view's midpoint
-# taken at each corner's own slew, a stage moves both corners, and the slow
-# corner by about half as much again as the fast one.
+# balance is struck on the mean of the two corners.
 set block [ord::get_db_block]
 
 # the partition's view of one corner, from the corner's library list
@@ -52,6 +62,22 @@ proc insertion_tables {view} {
     return $tables
 }
 
+# the mean insertion that the partition's abstract wrote beside a view:
+# {mean slew}, in ps
+proc insertion_of {view} {
+    set name [file rootname $view].insertion
+    if {![file readable $name]} {
+        error "partition balance: no mean insertion $name beside the view"
+    }
+    set file [open $name]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^mean ([0-9.]+) slew ([0-9.]+) registers ([0-9]+)$} $text -> mean slew count]} {
+        error "partition balance: $name not understood"
+    }
+    return [list $mean $slew]
+}
+
 # a one-dimensional table at x, straight beyond its ends
 proc table_at {table x} {
     lassign $table index values
@@ -68,8 +94,15 @@ proc table_at {table x} {
 }
 
 # the midpoint of a view's insertion at a slew
-proc inside {tables slew} {
+proc view_midpoint {tables slew} {
     expr {([table_at [lindex $tables 0] $slew] + [table_at [lindex $tables 1] $slew]) / 2.0}
+}
+
+# the mean insertion behind the pin at a slew: the routed partition's mean,
+# moved by the view's midpoint from the slew at which it was taken
+proc inside {tables insertion slew} {
+    lassign $insertion mean at
+    expr {$mean + [view_midpoint $tables $slew] - [view_midpoint $tables $at]}
 }
 
 proc midpoint {pin} {
@@ -80,8 +113,8 @@ proc midpoint {pin} {
 # view's insertion, each corner at its own slew
 proc partition_arrival {iterm} {
     set pin [sta::db_to_sta_pin $iterm]
-    set slow [inside $::slow_tables [get_property $pin slew_max_rise]]
-    set fast [inside $::fast_tables [get_property $pin slew_min_rise]]
+    set slow [inside $::slow_tables $::slow_insertion [get_property $pin slew_max_rise]]
+    set fast [inside $::fast_tables $::fast_insertion [get_property $pin slew_min_rise]]
     expr {[midpoint $pin] + ($slow + $fast) / 2.0}
 }
 
@@ -103,6 +136,8 @@ foreach inst [$block getInsts] {
 if {[llength $partitions]} {
     set ::slow_tables [insertion_tables [view_of SLOW_LIB_FILES]]
     set ::fast_tables [insertion_tables [view_of FAST_LIB_FILES]]
+    set ::slow_insertion [insertion_of [view_of SLOW_LIB_FILES]]
+    set ::fast_insertion [insertion_of [view_of FAST_LIB_FILES]]
 
     # the top's own registers on core_clk; not the partitions, memories or gates
     set ::top_registers {}
@@ -118,6 +153,150 @@ if {[llength $partitions]} {
 
     estimate_parasitics -placement
     set target [top_mean]
+    foreach partition $partitions {
+        puts [format "partition balance: %s at %.1f ps after the tree, against the top's mean of %.1f ps" \
+            [$partition getName] [partition_arrival [$partition findITerm core_clk]] $target]
+    }
+
+    # Late partitions. Larger or smaller buffers on the branch that clocks
+    # partitions alone brought them no earlier in release 1.3's tree, whose
+    # builder had sized that branch for speed, so the top's own registers
+    # are brought to the partitions instead. The branches that leave the
+    # partitions' path from the root carry every top register; the tree
+    # builder ends each in a chain of buffers that balances it. Each such
+    # chain has its buffers resized, one at a time, until the mean of its
+    # registers has moved by the partitions' lateness, so that the top's
+    # registers keep their skew among themselves and only come later as a
+    # whole.
+    set late [expr {([tcl::mathop::+ {*}[lmap partition $partitions {
+        partition_arrival [$partition findITerm core_clk]}]] / [llength $partitions]) - $target}]
+    if {$late > 0} {
+        # the nets and cells on the partitions' paths to the root
+        set path_nets {}
+        set path_insts {}
+        foreach partition $partitions {
+            set iterm [$partition findITerm core_clk]
+            while {$iterm ne "NULL"} {
+                set net [$iterm getNet]
+                if {[lsearch -exact $path_nets $net] < 0} {
+                    lappend path_nets $net
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set inst [$driver getInst]
+                if {[lsearch -exact $path_insts $inst] < 0} {
+                    lappend path_insts $inst
+                }
+                set iterm [$inst findITerm A]
+                if {$iterm eq "NULL"} {
+                    set iterm [$inst findITerm CLK]
+                }
+            }
+        }
+        # each branch off that path: its first cell, and its chain of
+        # single-fanout buffers from there
+        set branches {}
+        foreach net $path_nets {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {[lsearch -exact $path_insts $inst] >= 0 || [[$inst getMaster] isBlock]} continue
+                set chain {}
+                while {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend chain $inst
+                    set loads {}
+                    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            lappend loads $iterm
+                        }
+                    }
+                    if {[llength $loads] != 1} break
+                    set inst [[lindex $loads 0] getInst]
+                }
+                dict set branches [$load getName] $chain
+            }
+        }
+        # each top register by the branch that clocks it
+        set branch_of_net {}
+        foreach net $path_nets {
+            foreach load [$net getITerms] {
+                if {[dict exists $branches [$load getName]]} {
+                    dict set branch_of_net [[$load getInst] getName] [$load getName]
+                }
+            }
+        }
+        set ::branch_registers {}
+        foreach pin $::top_registers {
+            set inst [$block findInst [get_full_name [get_property $pin instance]]]
+            set seen {}
+            set branch ""
+            while {$branch eq ""} {
+                set iterm [$inst findITerm CLK]
+                if {$iterm eq "NULL"} {
+                    set iterm [$inst findITerm A]
+                }
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} break
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} break
+                set upper [$driver getInst]
+                if {[dict exists $branch_of_net [$inst getName]] && [lsearch -exact $path_insts $upper] >= 0} {
+                    set branch [dict get $branch_of_net [$inst getName]]
+                    break
+                }
+                set inst $upper
+            }
+            if {$branch ne ""} {
+                dict lappend ::branch_registers $branch $pin
+            }
+        }
+        proc branch_mean {branch} {
+            set sum 0.0
+            set pins [dict get $::branch_registers $branch]
+            foreach pin $pins {
+                set sum [expr {$sum + [midpoint $pin]}]
+            }
+            expr {$sum / [llength $pins]}
+        }
+        set sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+            BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+        dict for {branch chain} $branches {
+            if {![dict exists $::branch_registers $branch]} continue
+            set count [llength [dict get $::branch_registers $branch]]
+            set start [branch_mean $branch]
+            set aim [expr {$start + $late}]
+            # one resize at a time, the one that brings the branch nearest its aim
+            for {set round 0} {$round < 8} {incr round} {
+                set gap [expr {abs([branch_mean $branch] - $aim)}]
+                set best ""
+                foreach inst $chain {
+                    set master [[$inst getMaster] getName]
+                    foreach size $sizes {
+                        if {$size eq $master} continue
+                        $inst swapMaster [[ord::get_db] findMaster $size]
+                        estimate_parasitics -placement
+                        set trial [expr {abs([branch_mean $branch] - $aim)}]
+                        if {$trial < $gap - 0.1} {
+                            set best [list $inst $size]
+                            set gap $trial
+                        }
+                    }
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                }
+                estimate_parasitics -placement
+                if {$best eq ""} break
+                lassign $best inst size
+                puts "partition balance: [$inst getName] from [[$inst getMaster] getName] to $size"
+                $inst swapMaster [[ord::get_db] findMaster $size]
+                estimate_parasitics -placement
+            }
+            puts [format "partition balance: %d top registers behind %s from %.1f ps to %.1f ps, against %.1f ps" \
+                $count $branch $start [branch_mean $branch] $aim]
+        }
+        set unplaced [expr {[llength $::top_registers] - [tcl::mathop::+ {*}[lmap {branch pins} $::branch_registers {llength $pins}]]}]
+        puts "partition balance: $unplaced top registers on no branch off the partitions' path"
+        set target [top_mean]
+    }
+
     set stage_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
     set dbu [$block getDbUnitsPerMicron]
     foreach partition $partitions {
