@@ -121,12 +121,18 @@ if {$mode eq "shift"} {
 # Flow only: the top's layout sets INPUT_HOLD_MARGIN. The flow times the
 # stream inputs from the mean clock arrival over the top's own registers and
 # the partitions' clock pins. Read flat, as the chip is read once the
-# partitions are in it, the mean counts every partition register too; with
-# the partitions of the record "Hold repair of missed ends only" it lay
-# 12.5 ps earlier at FF and 24.2 ps at SS, and took as much from the hold of
-# each stream input (flat FF hold -6.5 ps from fill_data to the pin
-# registers). The flow therefore repairs the stream inputs' hold with that
-# much more in hand. Sign-off and flat timing read the budgets as above.
+# partitions are in it, the mean counts every partition register too, and
+# wherever the partitions' registers lie apart from the top's, the flat mean
+# moves with them and takes from the hold of each stream input. With the
+# partitions of the record "Hold repair of missed ends only" it lay 12.5 ps
+# earlier at FF (flat FF hold -6.5 ps from fill_data to the pin registers),
+# and the margin was 16 ps. The tree's balance now brings the partitions'
+# mean register arrival to the top's own (record "Release 1.4: the
+# partitions' clock balance"), and read flat the mean lay 4.5 ps earlier at
+# FF; the margin keeps that and a few ps more. Each ps of it pads the
+# stream inputs with hold delay that costs about two and a half at SS, where
+# the budgets leave those inputs little. Sign-off and flat timing read the
+# budgets as above.
 if {[info exists ::env(INPUT_HOLD_MARGIN)]} {
     set_input_delay {*}$core_outside -min [expr {-$::env(INPUT_HOLD_MARGIN)}] [get_ports $stream_inputs]
 }

@@ -95,6 +95,7 @@ export ROUTED_SETUP_MARGIN = 5
 # ends only"), so the routed margin keeps that difference and a few ps more.
 export ROUTED_HOLD_MARGIN = 9
 # the stream inputs' hold is repaired against the earlier mean arrival that
-# flat timing takes over the partitions' registers (constraints/berwick_attn.sdc)
-export INPUT_HOLD_MARGIN = 16
+# flat timing may take over the partitions' registers (constraints/berwick_attn.sdc);
+# 16 ps until the tree balanced the partitions on their mean register arrival
+export INPUT_HOLD_MARGIN = 8
 export PRE_FINAL_REPORT_TCL = $(SCRIPTS)/top_final.tcl
