@@ -1,23 +1,26 @@
 # A partition's registers lie a whole partition tree below its clock pin.
 # The tree builder takes the pin for a sink of its own and balances it only
 # within its skew limit, so the partitions' registers can come out earlier or
-# later than the top's own registers, and a flat reading of the chip, whose
-# port budgets count from the mean over every register, moves with them.
-# This step brings each partition's registers, the pin's arrival plus the
-# mean insertion behind it, and the mean arrival of the top's registers
-# together:
+# later than the top's own registers. This step brings each partition's
+# registers, the pin's arrival plus the insertion behind it, and the mean
+# arrival of the top's registers together:
 # - where the partitions are late on average, the top's registers come later
 #   as a whole, by resized buffers in the chains that end each branch of the
 #   tree off the partitions' path;
 # - a partition that is early gets a chain of buffers ahead of its pin.
 #
-# The mean insertion behind the pin comes from the partition's routed
-# database (the .insertion file beside each timing view), taken to the
-# pin's slew here by the view's tables. The midpoint of the view's earliest
-# and latest tree path, which this step took before, lies above that mean
-# (in release 1.3 by 3.6 ps at SS and 11.5 ps at FF), and with it the
-# partitions of release 1.3 read 15 to 17 ps late here and 1.5 to 5.8 ps
-# late in flat timing.
+# Two readings judge the balance, and they take the insertion apart:
+# - flat timing counts the port budgets from the mean over every register,
+#   so it takes the registers' mean insertion, which the partition's
+#   abstract writes beside each timing view (the .insertion files);
+# - the project's clock check holds the top's registers that face a
+#   partition within 30 ps of the pin's arrival plus the midpoint of the
+#   view's earliest and latest tree path, as the port budgets assume.
+# The midpoint lies above the mean (in release 1.3 by 3.6 ps at SS and
+# 11.5 ps at FF). On release 1.4's placement a balance on the mean left two
+# partitions' facing registers 30.7 and 30.9 ps from their insertion at FF,
+# and one on the midpoint four partitions' 31.6 to 32.9 ps at SS. The
+# balance therefore takes the insertion halfway between the two.
 #
 # The session holds the slow and the fast corner, and a pin's early and late
 # arrivals are then the fast corner's early and the slow corner's late. The
@@ -98,11 +101,13 @@ proc view_midpoint {tables slew} {
     expr {([table_at [lindex $tables 0] $slew] + [table_at [lindex $tables 1] $slew]) / 2.0}
 }
 
-# the mean insertion behind the pin at a slew: the routed partition's mean,
-# moved by the view's midpoint from the slew at which it was taken
+# the insertion behind the pin at a slew, halfway between the view's
+# midpoint and the routed partition's mean, which is moved by the view's
+# midpoint from the slew at which it was taken
 proc inside {tables insertion slew} {
     lassign $insertion mean at
-    expr {$mean + [view_midpoint $tables $slew] - [view_midpoint $tables $at]}
+    set midpoint [view_midpoint $tables $slew]
+    expr {($midpoint + $mean + $midpoint - [view_midpoint $tables $at]) / 2.0}
 }
 
 proc midpoint {pin} {
