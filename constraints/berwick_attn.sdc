@@ -127,9 +127,9 @@ if {$mode eq "shift"} {
 # partitions of the record "Hold repair of missed ends only" it lay 12.5 ps
 # earlier at FF (flat FF hold -6.5 ps from fill_data to the pin registers),
 # and the margin was 16 ps. The tree's balance now brings the partitions'
-# mean register arrival to the top's own (record "Release 1.4: the
-# partitions' clock balance"), and read flat the mean lay 4.5 ps earlier at
-# FF; the margin keeps that and a few ps more. Each ps of it pads the
+# registers to the top's own whether they come early or late (record
+# "Release 1.4: the partitions' clock balance"), and the margin keeps a few
+# ps for what flat timing reads apart at FF. Each ps of it pads the
 # stream inputs with hold delay that costs about two and a half at SS, where
 # the budgets leave those inputs little. Sign-off and flat timing read the
 # budgets as above.

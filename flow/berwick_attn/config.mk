@@ -96,6 +96,6 @@ export ROUTED_SETUP_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 9
 # the stream inputs' hold is repaired against the earlier mean arrival that
 # flat timing may take over the partitions' registers (constraints/berwick_attn.sdc);
-# 16 ps until the tree balanced the partitions on their mean register arrival
+# 16 ps until the tree balanced late partitions too
 export INPUT_HOLD_MARGIN = 8
 export PRE_FINAL_REPORT_TCL = $(SCRIPTS)/top_final.tcl
