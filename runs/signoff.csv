@@ -21,16 +21,16 @@ berwick_attn,bench_busy_start_ns,4349
 berwick_attn,bench_idle_end_ns,18427
 berwick_attn,bench_idle_start_ns,17540
 berwick_attn,bench_tile_cycles,4096
-berwick_attn,cell_area_um2,7456.75
+berwick_attn,cell_area_um2,7477.47
 berwick_attn,core_area_um2,35027
 berwick_attn,die_area_um2,263455
 berwick_attn,excepted_endpoints,492
 berwick_attn,exceptions,8
-berwick_attn,hold_slack_ns,0.00485
+berwick_attn,hold_slack_ns,0.003603
 berwick_attn,max_delays_ns,0.7407
 berwick_attn,period_ns,0.7407
 berwick_attn,power_mw,596.5
-berwick_attn,setup_slack_ns,0.020414
+berwick_attn,setup_slack_ns,0.011142
 berwick_attn,synth_cells,37042
 berwick_attn,timed_endpoints,57136
-berwick_attn,wire_length_um,732082
+berwick_attn,wire_length_um,731108
