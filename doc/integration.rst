@@ -499,13 +499,20 @@ registers within 30 ps of its own mean. The partition's insertion, as its
 Liberty view gives it at the slew of the pin, the arrival at the four pins in
 the present top and both distances are given in "Analyses" (rows "Partition
 clock pins" and "Skew at the port registers"). The tree builder counts a
-partition's insertion only in part, so after the tree the top's flow puts a
-chain of clock buffers ahead of each partition pin that arrives early, until
-the pin's arrival plus the view's insertion meets the mean arrival of the
-top's registers (flow/scripts/partition_balance.tcl; record "Seventh
-layout: partition clock pins balanced"). In release 1.3 no pin arrived
-early: each partition's registers lie 11 to 13 ps after the mean of the
-top's at SS, within the 30 ps that the port registers allow.
+partition's insertion only in part, so after the tree the top's flow
+balances the partitions against the top's own registers
+(flow/scripts/partition_balance.tcl). It takes each partition's registers at
+the pin's arrival plus their mean insertion, which the partition's abstract
+writes beside each timing view (the .insertion files) and which lies below
+the midpoint of the view's earliest and latest tree path (3.6 ps at SS and
+11.5 ps at FF in release 1.3). A partition that arrives early gets a chain
+of clock buffers ahead of its pin (record "Seventh layout: partition clock
+pins balanced"). Where the partitions arrive late, the top's registers come
+later as a whole: each branch of the tree off the partitions' path has
+buffers of its closing chain resized until its registers' mean has moved by
+the partitions' lateness. In release 1.4 the partitions arrived late, and
+two buffers were resized (record "Release 1.4: the partitions' clock
+balance"); read flat, the partitions' registers now lie ANCHOR_FLAT.
 
 The partition's sign-off checks its side of every budget, and only flat
 timing sees whether the top keeps to its side. The table gives the slack

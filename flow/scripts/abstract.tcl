@@ -30,7 +30,8 @@ write_timing_model -corner $corner $::env(VIEWS)/$::env(DESIGN_NAME)_$corner.lib
 # of the chip takes for the port budgets' reference, lies below the midpoint
 # of the view's earliest and latest clock tree path: in release 1.3, by
 # 3.6 ps at SS and 11.5 ps at FF. The top balances its partitions' clock
-# pins on this mean, from the pin at the slew that this session gives it.
+# pins on an insertion halfway between this mean and that midpoint, and
+# moves the mean from the slew that this session gives the pin.
 if {[info exists ::env(INSERTION_VIEW)] && $::env(INSERTION_VIEW)} {
     set clock_port [get_ports core_clk]
     set sum 0.0
