@@ -738,3 +738,68 @@ Cells exclude taps and fill.
      - 45,750
      - 1,758
      - Release 1.3: four repairs and a new layout of both levels
+   * - Release 1.4 development, top balanced on the partitions' mean, 16 ps input hold margin
+     - 3d009ad
+     - berwick_attn
+     - sign-off timing checks (``--only``); slack failed
+     - -6.1
+     - -6.1
+     -
+     -
+     -
+     - 263,455
+     -
+     -
+     - Release 1.4: the partitions' clock balance
+   * - Release 1.4 development, top balanced on the partitions' mean, 8 ps input hold margin
+     - 871eb68
+     - berwick_attn
+     - sign-off timing and figure checks (``--only``)
+     - +36.9
+     - 0
+     - +5.1
+     -
+     -
+     - 263,455
+     -
+     - 1,806
+     - Release 1.4: the partitions' clock balance
+   * - Release 1.4 first clean checkout, partition
+     - 11e2527
+     - attn_part
+     - SIGNOFF PASS
+     - +13.5
+     - 0
+     - +6.4
+     -
+     - 0
+     - 53,761
+     - 118,619
+     - 4,283
+     - Release 1.4: the partitions' clock balance
+   * - Release 1.4 first clean checkout, top
+     - 11e2527
+     - berwick_attn
+     - whole run stopped; clock check failed at FF (30.9 ps)
+     - +20.4
+     - 0
+     - +4.85
+     -
+     -
+     - 263,455
+     -
+     -
+     - Release 1.4: the partitions' clock balance
+   * - Release 1.4 development, top balanced halfway
+     - bd5e831
+     - berwick_attn
+     - sign-off placement, routing, slack and clocks (``--only``)
+     - +11.1
+     - 0
+     - +3.6
+     -
+     -
+     - 263,455
+     - 45,136
+     - 1,196
+     - Release 1.4: the partitions' clock balance
