@@ -11,11 +11,9 @@ its function in "Berwick-ATTN specification".
 
 The design is not signed off. The partition passes sign-off. The top is
 open on the mutation score of its bench, 25 of 30 mutants caught against
-26, and flat timing across both levels misses by 4.03 ps on one stream
-input at SS (see "What was not checked"). The figures below come from the
-runs named with them, most from the record "Release 1.3: four repairs and a
-new layout of both levels" (a clean-checkout ``make signoff`` at commit
-7d0db8c). Those in generated tables are written by make targets from the
+26 (see "What was not checked"). The figures below come from the runs
+named with them, most from the record "Release 1.4: the partitions' clock
+balance" (a clean-checkout ``make signoff`` at commit 78fd63c). Those in generated tables are written by make targets from the
 reports and are refreshed with them; the prose names the run of each other
 figure.
 
@@ -380,7 +378,7 @@ group grows by the bit's two synchronizer flops, to 26.
 
 The insertion below the gate to the top's port registers must stay under
 550 ps at SS so that the wake path closes; the top's latest register reads
-479.5 ps at SS in ``make check-clocks`` of release 1.3, and the idle
+526.7 ps at SS in ``make check-clocks`` of release 1.4, and the idle
 figures are in "Analyses".
 
 Timing exceptions
@@ -501,18 +499,23 @@ the present top and both distances are given in "Analyses" (rows "Partition
 clock pins" and "Skew at the port registers"). The tree builder counts a
 partition's insertion only in part, so after the tree the top's flow
 balances the partitions against the top's own registers
-(flow/scripts/partition_balance.tcl). It takes each partition's registers at
-the pin's arrival plus their mean insertion, which the partition's abstract
-writes beside each timing view (the .insertion files) and which lies below
-the midpoint of the view's earliest and latest tree path (3.6 ps at SS and
-11.5 ps at FF in release 1.3). A partition that arrives early gets a chain
-of clock buffers ahead of its pin (record "Seventh layout: partition clock
-pins balanced"). Where the partitions arrive late, the top's registers come
-later as a whole: each branch of the tree off the partitions' path has
-buffers of its closing chain resized until its registers' mean has moved by
-the partitions' lateness. In release 1.4 the partitions arrived late, and
-two buffers were resized (record "Release 1.4: the partitions' clock
-balance"); read flat, the partitions' registers now lie ANCHOR_FLAT.
+(flow/scripts/partition_balance.tcl). Flat timing counts the budgets from
+the mean over every register and so reads a partition's mean insertion,
+which its abstract writes beside each timing view (the .insertion files);
+the clock check reads the midpoint of the view's earliest and latest tree
+path, which lies above the mean (by 3.6 ps at SS and 11.5 ps at FF in
+release 1.3). The balance takes each partition's registers at the pin's
+arrival plus the insertion halfway between the two. A partition that
+arrives early gets a chain of clock buffers ahead of its pin (record
+"Seventh layout: partition clock pins balanced"). Where the partitions
+arrive late, the top's registers come later as a whole: each branch of the
+tree off the partitions' path has buffers of its closing chain resized
+until its registers' mean has moved by the partitions' lateness. In release
+1.4 the partitions arrived late; four buffers were resized and each north
+partition got one stage (record "Release 1.4: the partitions' clock
+balance"). Read flat, the register nearest the mean over every register,
+from which the budgets count, lies 14.5 ps before the mean of the top's own
+registers at SS and 3.3 ps after it at FF.
 
 The partition's sign-off checks its side of every budget, and only flat
 timing sees whether the top keeps to its side. The table gives the slack
@@ -523,7 +526,7 @@ absorb ("Berwick-ATTN bus plan", Port budget).
 
 .. budget slack begin
 
-Setup slack at SS and hold slack at FF in ps, mode func, of the run "Release 1.3: four repairs and a new layout of both levels", made by ``make analysis-figures`` from the reports of ``make check-flat-timing``.
+Setup slack at SS and hold slack at FF in ps, mode func, of the run "Release 1.4: the partitions' clock balance", made by ``make analysis-figures`` from the reports of ``make check-flat-timing``.
 
 .. list-table::
    :header-rows: 1
@@ -536,58 +539,57 @@ Setup slack at SS and hold slack at FF in ps, mode func, of the run "Release 1.3
      - ``u_part3`` (MY, north)
      - Least
    * - ``fill_*``
-     - 214.6 / 78.6
-     - 63.5 / 155.1
-     - 212.6 / 68.4
-     - 65.1 / 157.8
-     - 63.5 / 68.4
+     - 185.5 / 83.0
+     - 83.5 / 137.6
+     - 148.1 / 67.3
+     - 86.6 / 127.8
+     - 83.5 / 67.3
    * - ``qry_*``
-     - 164.8 / 86.5
-     - 89.1 / 126.4
-     - 177.6 / 68.4
-     - 90.9 / 111.2
-     - 89.1 / 68.4
+     - 123.9 / 85.9
+     - 81.0 / 112.4
+     - 195.3 / 69.7
+     - 82.7 / 105.2
+     - 81.0 / 69.7
    * - ``cmd_*``
-     - 167.5 / 65.1
-     - 106.9 / 61.1
-     - 298.1 / 63.2
-     - 159.4 / 62.8
-     - 106.9 / 61.1
+     - 119.0 / 59.5
+     - 129.8 / 61.5
+     - 256.9 / 58.1
+     - 128.1 / 57.8
+     - 119.0 / 57.8
    * - ``core_rst``
-     - 227.0 / 122.1
-     - 178.4 / 173.3
-     - 228.8 / 120.7
-     - 179.8 / 172.1
-     - 178.4 / 120.7
+     - 231.8 / 106.8
+     - 148.4 / 170.8
+     - 233.2 / 105.6
+     - 149.8 / 169.8
+     - 148.4 / 105.6
    * - ``scan_in*``
-     - 257.0 / 36.5
-     - 172.1 / 124.4
-     - 255.3 / 32.1
-     - 152.4 / 128.7
-     - 152.4 / 32.1
+     - 196.0 / 35.8
+     - 156.6 / 128.1
+     - 260.1 / 45.0
+     - 152.9 / 122.6
+     - 152.9 / 35.8
    * - ``prt_*``
-     - 285.2 / 23.6
-     - 129.2 / 63.7
-     - 186.4 / 22.5
-     - 137.0 / 71.0
-     - 129.2 / 22.5
+     - 328.9 / 32.9
+     - 160.2 / 67.7
+     - 190.5 / 32.6
+     - 158.7 / 78.3
+     - 158.7 / 32.6
    * - ``scan_out*``
-     - 153.8 / 128.3
-     - 78.1 / 200.0
-     - 154.4 / 127.2
-     - 68.8 / 204.3
-     - 68.8 / 127.2
+     - 127.7 / 123.3
+     - 77.8 / 212.0
+     - 106.2 / 121.3
+     - 70.3 / 210.2
+     - 70.3 / 121.3
 
 .. budget slack end
 
 ``core_clk`` and ``scan_en`` have no data budget. In mode ``shift`` the least
-flat slack over the whole design is 426.2 ps of setup at SS and 4.3 ps of
-hold at FF (release 1.3, ``make check-flat-timing``). In mode ``func`` the
-stream input ``fill_data[383]`` misses setup at SS by 4.03 ps in flat
-timing. Read flat, the stream budgets count from the register nearest the
-mean arrival over every register, and the partitions' registers move that
-reference from 463.6 ps, the top's own mean, to 469.0 ps. Sign-off, which
-counts the budgets from the top's own registers, passes.
+flat slack over the whole design is 427.9 ps of setup at SS and 3.7 ps of hold at FF (release 1.4, ``make
+check-flat-timing``). In mode ``func`` the least flat slack is 7.8 ps of setup at SS, inside the partitions, and 3.7 ps of hold at FF,
+and the stream inputs into their pin registers keep 31.8 ps of setup at SS. Release 1.3
+missed by 4.03 ps on ``fill_data[383]`` there, with the partitions'
+registers late against the top's own (record "Release 1.4: the partitions'
+clock balance").
 
 The Liberty views are written without derates and without the port drivers.
 The top derates the view's arcs as it derates any cell, so a derated view
@@ -605,7 +607,7 @@ leave out:
 Analyses
 --------
 
-Each figure is from the run named, on the layout of release 1.3. Figures
+Each figure is from the run named, on the layout of release 1.4. Figures
 that rest on the memories' typical-only models or on the requirements' memory
 power estimates are estimates. That covers both drop figures, both full-load
 figures, and every path through a memory. The top's sign-off also counts
@@ -614,7 +616,7 @@ top's drop is an estimate too.
 
 .. analysis figures begin
 
-Figures of the run "Release 1.3: four repairs and a new layout of both levels", made by ``make analysis-figures``.
+Figures of the run "Release 1.4: the partitions' clock balance", made by ``make analysis-figures``.
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +649,7 @@ Figures of the run "Release 1.3: four repairs and a new layout of both levels", 
      - sign-off power check over the sustained window; memory power estimated
    * - Full-load power at TT
      - ``berwick_attn``
-     - 596.5 mW, of which 590.6 mW in memories and partitions, estimate
+     - 596.7 mW, of which 590.6 mW in memories and partitions, estimate
      -
      - sign-off power check over the sustained window; memory power estimated
    * - Idle against full load, standard cells at TT
@@ -657,7 +659,7 @@ Figures of the run "Release 1.3: four repairs and a new layout of both levels", 
      - ``make check-idle-power``, parked and sustained windows of the workload
    * - Idle against full load, standard cells at TT
      - ``berwick_attn``
-     - 9.6% (0.599 of 6.254 mW)
+     - 10.0% (0.650 of 6.469 mW)
      - 15%
      - ``make check-idle-power``, parked and sustained windows of the workload
    * - SLVT share of cells
@@ -667,7 +669,7 @@ Figures of the run "Release 1.3: four repairs and a new layout of both levels", 
      - ``make check-vt`` on the final netlist
    * - SLVT share of cells
      - ``berwick_attn``
-     - 18.0% of 45,750
+     - 16.9% of 45,136
      - 35%
      - ``make check-vt`` on the final netlist
    * - Clock insertion, ``core_clk``
@@ -682,22 +684,22 @@ Figures of the run "Release 1.3: four repairs and a new layout of both levels", 
      - ``make check-clocks``, sign-off clock check
    * - Clock insertion, ``core_clk``
      - ``berwick_attn``
-     - 476.2 ps at SS, 381.1 at TT, 331.3 at FF (mean of the top's registers)
+     - 525.2 ps at SS, 411.6 at TT, 351.8 at FF (mean of the top's registers)
      -
      - sign-off clock check
    * - Skew at the port registers
      - ``berwick_attn``
-     - 10.4 ps in sign-off at FF; registers facing a partition within 23.0 ps (SS) and 23.8 ps (FF) of its insertion
+     - 23.8 ps in sign-off at FF; registers facing a partition within 29.5 ps (SS) and 25.3 ps (FF) of its insertion
      - 37.0 ps; 30 ps
      - sign-off clock check, ``make check-clocks``
    * - Clock insertion, ``hclk``
      - ``berwick_attn``
-     - 81.6 ps at SS, 61.3 at TT, 50.4 at FF
+     - 80.5 ps at SS, 60.3 at TT, 49.6 at FF
      -
      - sign-off clock check
    * - Partition clock pins
      - ``berwick_attn``
-     - reached at 195.1 to 196.8 ps (SS) and 134.4 to 139.5 ps (FF); the partition's view adds 279.8 ps (SS) and 195.5 ps (FF) to its registers
+     - reached at 216.3 to 229.5 ps (SS) and 156.0 to 161.9 ps (FF); the partition's view adds 279.1 ps (SS) and 195.1 ps (FF) to its registers
      -
      - ``make check-clocks``, the view's clock tree paths at the pin's slew
    * - Utilization
@@ -707,15 +709,15 @@ Figures of the run "Release 1.3: four repairs and a new layout of both levels", 
      - ``make check-clocks``, from the routed database
    * - Utilization
      - ``berwick_attn``
-     - 18.2% of the core less macros, 86.6% with partitions and memory
+     - 18.0% of the core less macros, 86.6% with partitions and memory
      - 65% (placement density)
      - ``make check-clocks``, from the routed database
 
 .. analysis figures end
 
 The top's idle figure is split in ``make check-idle-power`` into the clock
-tree below and ahead of the park gate (0.564 mW), the always-on group
-(0.042 mW), the ``hclk`` domain (0.017 mW) and leakage (0.147 mW).
+tree below and ahead of the park gate (0.424 mW), the always-on group
+(0.044 mW), the ``hclk`` domain (0.018 mW) and leakage (0.164 mW).
 
 What was not checked
 --------------------
@@ -727,8 +729,8 @@ What was not checked
 - Crosstalk was not analyzed at either level or in flat timing.
 - The DRC deck judges a sample of windows on each run, about a fifth of
   each level's windows. Release 1.1's layout also passed a second draw
-  (``--seed 2``); release 1.3's was judged by one draw only, so most
-  windows of the top were not judged.
+  (``--seed 2``); releases 1.3 and 1.4 were judged by one draw only, so
+  most windows of the top were not judged.
 - The memories' layout is absent from the GDS, and their timing rests on a
   typical view.
 - Electromigration of the supply straps was not analyzed.
@@ -736,7 +738,7 @@ What was not checked
   because the analyzer passes no clock through a gate whose test enable is
   held at 1.
 - The top's mutation score is 83% (25 of 30) against 85% (open) in
-  releases 1.1 to 1.3. The five survivors change no port in any run the bench can
+  releases 1.1 to 1.4. The five survivors change no port in any run the bench can
   make: four memory wrappers' read-capture enables and bit 19 of the
   ``STEPS`` count. A sixth, a term of the park controller that its idle
   input already holds, is proved equivalent in some runs and not in others
@@ -752,5 +754,8 @@ What was not checked
 - The probe runs reach into the design by name (the partition's input
   valid registers and clock enable, the status handshake's load and take,
   the synchronizers' first stages), and a renamed signal stops their build.
-- Flat timing of mode ``func`` at SS misses by 4.03 ps on ``fill_data[383]``
-  (signoff/pending), as described under "Partition abstract".
+- The top's registers that face the south partitions lie 29.4 and 29.5 ps
+  from the partitions' insertion at SS in the clock check, against 30 ps.
+  The balance resizes whole buffers, and its one resize on the branch
+  behind the park gate moved that branch 5.3 ps past its aim (record
+  "Release 1.4: the partitions' clock balance").

@@ -803,3 +803,29 @@ Cells exclude taps and fill.
      - 45,136
      - 1,196
      - Release 1.4: the partitions' clock balance
+   * - Release 1.4, partition (clean checkout)
+     - 78fd63c
+     - attn_part
+     - SIGNOFF PASS
+     - +13.5
+     - 0
+     - +6.4
+     -
+     - 0
+     - 53,761
+     - 118,619
+     - 4,283
+     - Release 1.4: the partitions' clock balance
+   * - Release 1.4, top (clean checkout)
+     - 78fd63c
+     - berwick_attn
+     - SIGNOFF OPEN (mutants, 25 of 30)
+     - +11.1
+     - 0
+     - +3.6
+     -
+     - 0
+     - 263,455
+     - 45,136
+     - 1,196
+     - Release 1.4: the partitions' clock balance

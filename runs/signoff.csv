@@ -29,7 +29,7 @@ berwick_attn,exceptions,8
 berwick_attn,hold_slack_ns,0.003603
 berwick_attn,max_delays_ns,0.7407
 berwick_attn,period_ns,0.7407
-berwick_attn,power_mw,596.5
+berwick_attn,power_mw,596.71
 berwick_attn,setup_slack_ns,0.011142
 berwick_attn,synth_cells,37042
 berwick_attn,timed_endpoints,57136
