@@ -260,7 +260,14 @@ places beats of one side kind at least eight beats apart. Scale beat 0
 restarts the buffer's Gv, so it must come first among a tile's scale beats.
 The order of the other beats is free. Fill beats go only to buffers that no
 queued or running slot reads, and a SLOT that reads a tile may reach the
-partition in the cycle after the tile's last fill beat.
+partition in the cycle after the tile's last fill beat, but no earlier than
+six cycles after the tile's last outlier or scale beat, whose words 1 to 7 are
+written on the seven cycles after its word 0. Word k of a side beat reaches
+its macro's port register k + 2 cycles after the beat reaches the partition,
+a slot's first outlier and scale reads reach theirs four or more cycles after
+its SLOT at either lane count, and a fill write to a macro takes precedence
+over a read of it in the same cycle. The tile format meets the bound: its last
+side beat, scale beat 15, comes six beats before the tile's last beat.
 
 Latency
 -------
