@@ -743,8 +743,6 @@ What was not checked
   ``STEPS`` count. A sixth, a term of the park controller that its idle
   input already holds, is proved equivalent in some runs and not in others
   (24 of 30 then).
-- The testbench's ``+seed`` does not seed the simulator's random numbers,
-  so runs of one test with different seeds draw the same stimulus.
 - The testbench draws key scales from 2^-7 to just under 2^-3 and holds the
   results to the 2% bound, although the specification states the bound
   only for key scales below 2^-4.
