@@ -728,9 +728,11 @@ What was not checked
   from the constraints.
 - Crosstalk was not analyzed at either level or in flat timing.
 - The DRC deck judges a sample of windows on each run, about a fifth of
-  each level's windows. Release 1.1's layout also passed a second draw
-  (``--seed 2``); releases 1.3 and 1.4 were judged by one draw only, so
-  most windows of the top were not judged.
+  each level's windows. Release 1.4's layout passed five draws of the
+  partition's windows and three of the top's (the release run's and
+  ``--seed`` 2 to 5 and 2 and 3, record "Release 1.4: the partitions'
+  clock balance"); how far the draws overlap is not reported, so part of
+  each die may not have been judged.
 - The memories' layout is absent from the GDS, and their timing rests on a
   typical view.
 - Electromigration of the supply straps was not analyzed.

@@ -237,4 +237,62 @@ with an empty HOME) passed in 32 min 49 s.
 runs/signoff.csv was then written from both whole runs (``make record-figures``);
 only the top's power moved (596.71 mW).
 
-The DRC deck judged one draw of windows, and no second draw was made.
+Further draws of the DRC windows
+--------------------------------
+
+The deck judges a sample of windows on each run, 115 of the partition's 575
+and 541 of the top's 2,703. Further draws on release 1.4's GDS files (the
+release run's build), ``signoff run signoff/NAME.toml --only drc --seed N``,
+each in its own output folder, all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Verdict
+     - Seconds
+     - Stock-rule markers, not judged
+   * - ``attn_part``
+     - ``--seed 2`` (``-j 4``)
+     - PASS, 3 of 3 items
+     - 1,171
+     - 94,883 in 11 rules
+   * - ``attn_part``
+     - ``--seed 3`` (``-j 4``)
+     - PASS, 3 of 3 items
+     - 1,116
+     - 91,183 in 12 rules
+   * - ``attn_part``
+     - ``--seed 4`` (``-j 4``)
+     - PASS, 3 of 3 items
+     - 1,181
+     - 94,085 in 11 rules
+   * - ``attn_part``
+     - ``--seed 5`` (``-j 4``)
+     - PASS, 3 of 3 items
+     - 1,167
+     - 92,891 in 11 rules
+   * - ``berwick_attn``
+     - ``--seed 2`` (``-j 8``)
+     - PASS, 3 of 3 items
+     - 3,629
+     - 614,291 in 16 rules
+   * - ``berwick_attn``
+     - ``--seed 3`` (``-j 8``)
+     - PASS, 3 of 3 items
+     - 3,645
+     - 625,650 in 16 rules
+
+The counts of stock markers differ from draw to draw and from the release
+run's, so the windows differ; how far the draws overlap is not reported, so
+the share of each die that was judged is not known.
+
+CI dry run after the specification's fill bound
+-----------------------------------------------
+
+``.ci/run`` on a clean clone of commit 922290d (the specification's bound on
+a SLOT after a tile's last side beat, and the integration notes), with an
+empty HOME, ran from 13:51 to 14:22 UTC (1,830 s) and exited 0. Its
+mutation check of the top caught 25 of 30, open and listed in
+signoff/pending; the partition's passed.
