@@ -729,8 +729,8 @@ What was not checked
 - Crosstalk was not analyzed at either level or in flat timing.
 - The DRC deck judges a sample of windows on each run, about a fifth of
   each level's windows. Release 1.4's layout passed five draws of the
-  partition's windows and three of the top's (the release run's and
-  ``--seed`` 2 to 5 and 2 and 3, record "Release 1.4: the partitions'
+  partition's windows and four of the top's (the release run's and
+  ``--seed`` 2 to 5 and 2 to 4, record "Release 1.4: the partitions'
   clock balance"); how far the draws overlap is not reported, so part of
   each die may not have been judged.
 - The memories' layout is absent from the GDS, and their timing rests on a

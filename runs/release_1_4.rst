@@ -283,6 +283,11 @@ each in its own output folder, all passed:
      - PASS, 3 of 3 items
      - 3,645
      - 625,650 in 16 rules
+   * - ``berwick_attn``
+     - ``--seed 4`` (``-j 12``)
+     - PASS, 3 of 3 items
+     - 2,840
+     - 641,677 in 16 rules
 
 The counts of stock markers differ from draw to draw and from the release
 run's, so the windows differ; how far the draws overlap is not reported, so
