@@ -586,10 +586,7 @@ Setup slack at SS and hold slack at FF in ps, mode func, of the run "Release 1.4
 ``core_clk`` and ``scan_en`` have no data budget. In mode ``shift`` the least
 flat slack over the whole design is 427.9 ps of setup at SS and 3.7 ps of hold at FF (release 1.4, ``make
 check-flat-timing``). In mode ``func`` the least flat slack is 7.8 ps of setup at SS, inside the partitions, and 3.7 ps of hold at FF,
-and the stream inputs into their pin registers keep 31.8 ps of setup at SS. Release 1.3
-missed by 4.03 ps on ``fill_data[383]`` there, with the partitions'
-registers late against the top's own (record "Release 1.4: the partitions'
-clock balance").
+and the stream inputs into their pin registers keep 31.8 ps of setup at SS.
 
 The Liberty views are written without derates and without the port drivers.
 The top derates the view's arcs as it derates any cell, so a derated view
